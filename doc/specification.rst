@@ -356,8 +356,10 @@ split into eight regions by placement, with equal counts, and each chain is
 ordered by position, after the layout-aware Illinois scan architecture
 (partition by proximity, then order by coordinates). A lockup latch
 (sg13g2_dllrq_1) sits wherever a chain passes from one clock domain to another,
-in either direction, clocked by the launching domain. The rx_clk flip-flops of a
-chain are kept together to keep the crossings few. ``rx_data[7:0]`` carry scan
+in either direction, clocked by the launching domain. Every chain starts with
+rx_clk flip-flops, kept together, and goes on in core_clk, so that it crosses
+once and its scan input, an ``rx_data`` pin timed from ``rx_clk`` in the
+function modes, never crosses into core_clk there. ``rx_data[7:0]`` carry scan
 in and ``rx_data[15:8]`` scan out in test mode. No chain ends on a
 synchronizer's first stage. The TAP and the boundary register are not on a
 chain.

@@ -32,11 +32,19 @@ repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 # Scan chains
 # Flops are split into eight regions of equal count by alternate median cuts
 # in x, y and x, and each chain is ordered by nearest neighbour within each
-# clock domain: core_clk, then rx_clk, so a chain changes domain at most once
-# and gets one lockup latch. Falling-edge flops follow the chain's first
+# clock domain: rx_clk, then core_clk, so a chain changes domain once and
+# gets one lockup latch. Falling-edge flops follow the chain's first
 # core_clk flop. At the head of a chain the scan input, which the tester
 # drives 20 ns into the 40 ns shift cycle, met their falling edge with
 # nothing to spare (signoff-03).
+# Every chain starts on an rx_clk flop. Its scan input is an rx_data pin,
+# which in the function modes is timed against rx_clk: into a core_clk flop
+# the same pin was a crossing, bounded by 8.47 ns from the rx_clk edge, and
+# the delay cells that the shift-hold stage puts ahead of a core_clk chain
+# head (behind a 3.6 ns tree) broke that bound by 1.12 ns (groute-07). The
+# rx_clk tree is about 1.4 ns deep, so fewer delay cells are needed, and the
+# path stays inside rx_clk. A region without rx_clk flops takes the one
+# nearest its scan input's pad from the region with the most.
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
@@ -72,6 +80,47 @@ foreach region $regions {
 set regions {}
 foreach entry [lsort -integer -index 0 $ranked] {
   lappend regions [lindex $entry 1]
+}
+
+proc domain_members {region domain} {
+  set members {}
+  foreach flop $region {
+    if {[lindex $flop 3] eq $domain} {
+      lappend members $flop
+    }
+  }
+  return $members
+}
+
+for {set chain 0} {$chain < 8} {incr chain} {
+  if {[llength [domain_members [lindex $regions $chain] {rx_clk rise}]]} continue
+  lassign [[$block findInst u_pad_rx_data_$chain] getLocation] pad_x pad_y
+  set donor -1
+  set most 1
+  for {set other 0} {$other < 8} {incr other} {
+    set count [llength [domain_members [lindex $regions $other] {rx_clk rise}]]
+    if {$count > $most} {
+      set donor $other
+      set most $count
+    }
+  }
+  if {$donor < 0} {
+    error "chain $chain: no region has an rx_clk flop to spare for its head"
+  }
+  set best ""
+  set best_distance -1
+  foreach flop [domain_members [lindex $regions $donor] {rx_clk rise}] {
+    set distance [expr {abs([lindex $flop 1] - $pad_x) + abs([lindex $flop 2] - $pad_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  set donor_region [lindex $regions $donor]
+  set index [lsearch -exact $donor_region $best]
+  lset regions $donor [lreplace $donor_region $index $index]
+  lset regions $chain [concat [lindex $regions $chain] [list $best]]
+  puts "scan chains: chain $chain takes [[lindex $best 0] getName] from region $donor as its rx_clk head"
 }
 
 proc nearest_order {items x y} {
@@ -126,7 +175,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 
   set ordered {}
   set falling {}
-  foreach domain {{core_clk fall} {core_clk rise} {rx_clk rise}} {
+  foreach domain {{rx_clk rise} {core_clk fall} {core_clk rise}} {
     set members {}
     foreach flop [lindex $regions $chain] {
       if {[lindex $flop 3] eq $domain} {
@@ -150,6 +199,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   if {[llength $falling]} {
     error "chain $chain has falling-edge flops but no core_clk rising flop to follow"
+  }
+  if {[lindex $ordered 0 3] ne {rx_clk rise}} {
+    error "chain $chain does not start on an rx_clk flop"
   }
 
   puts $record "chain $chain scan_in rx_data\[$chain\] scan_out u_core.g_scan_out\[$chain\].u_buf length [llength $ordered]"
