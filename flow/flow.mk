@@ -67,16 +67,15 @@ $(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/shift_hold.odb flow/scripts/groute.tcl f
 $(FLOW_BUILD)/droute.odb: $(FLOW_BUILD)/groute.odb flow/scripts/droute.tcl flow/scripts/extract.tcl flow/scripts/flow_exceptions.tcl $(FLOW_CONSTRAINTS)
 	openroad -exit -no_init -threads 8 flow/scripts/droute.tcl 2>&1 | tee $(FLOW_BUILD)/logs/droute.log; exit $${PIPESTATUS[0]}
 
-# ECO on the routed database, on its own extraction at both corners. It is
-# not part of the chain to the final database: it repairs on the extracted
-# parasitics, but the detailed route of its changes does not converge in
-# this OpenROAD (891,723 violations after the first iteration, see
-# runs/eco-03). make final FLOW_FINAL_SOURCE=eco.odb would take its database.
+# ECO on the routed database: repair on the route stage's extraction, then
+# an incremental route of the changed nets alone (runs/eco-04). A result
+# that is worse once extracted again is rejected, and droute.odb passes
+# through to the final stage.
 FLOW_ECO_SCRIPTS := flow/scripts/extract.tcl flow/scripts/corner_rc.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/flow_exceptions.tcl flow/scripts/eco_edits.tcl
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/droute.odb flow/scripts/eco.tcl $(FLOW_ECO_SCRIPTS) $(FLOW_CONSTRAINTS)
 	openroad -exit -no_init -threads 8 flow/scripts/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco.log; exit $${PIPESTATUS[0]}
 
-$(FLOW_BUILD)/final/goldenrod_mmr.odb: $(FLOW_BUILD)/droute.odb flow/scripts/final.tcl
+$(FLOW_BUILD)/final/goldenrod_mmr.odb: $(FLOW_BUILD)/eco.odb flow/scripts/final.tcl
 	$(OPENROAD_RUN) flow/scripts/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/final.log; exit $${PIPESTATUS[0]}
 
 # GDS: DEF, seal ring, the kit's cell layouts, then fill

@@ -39,3 +39,4 @@ groute-07,global route with repair (RTL 42f9572),-1.330,-120.7,-0.266,0,not run,
 handoff-01,hand-off views (droute-04),not run,not run,not run,not run,not run,3402329
 drc-01,DRC of droute-04 with the new fill,not run,not run,not run,not run,0,3402329
 droute-05,detailed route of groute-07 (extracted),-1.302,-264.4,0.008,0,0,not run
+eco-04,ECO route found on a small routed block (chip not run),not run,not run,not run,not run,not run,not run

@@ -17,16 +17,24 @@ source [file join [file dirname [info script]] layers.tcl]
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 set reports_dir $build_dir/reports
-set spef_dir $build_dir/eco_spef
 file mkdir $reports_dir
 set start_time [clock seconds]
 set unrouted_before [eco_unrouted_count]
 
-# Extraction before the repair
+# Parasitics of the routed database
+# The route stage's own extraction is read instead of extracting here.
+# Extraction orders every wire of the database and drops the router's
+# minimum-area patches, and the router misreads the ordered wires (eco-04).
 # The fill cells come out first, since the resizer stops on any edit made
 # after the parasitics are set (EST-0104).
 remove_fillers
-extract_corners $spef_dir/before
+foreach corner {slow fast} {
+  set spef $build_dir/droute_spef/$corner.spef
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/droute.odb]} {
+    error "eco: $spef is missing or older than droute.odb"
+  }
+  read_spef -corner $corner $spef
+}
 set before [eco_figures "before"]
 report_check_types -scenes slow -max_slew -max_capacitance -violators > $reports_dir/eco_electrical_before.rpt
 
@@ -50,6 +58,9 @@ if {![grt::have_routes]} {
   error "eco: droute.odb holds no global routes"
 }
 set placement [eco_snapshot]
+# Started ahead of the repair, so that every net the repair changes is
+# routed again globally.
+global_route -start_incremental
 set kept_cells [get_cells {u_core.u_divider.u_buf u_core.g_scan_out*}]
 
 eco_size_drivers
@@ -69,22 +80,20 @@ if {[llength $changed] == 0} {
   file copy -force $build_dir/droute.odb $build_dir/eco.odb
   exit 0
 }
-global_route -start_incremental
 set locked [eco_lock $changed]
 detailed_placement -max_displacement {1500 300}
 eco_unlock $locked
 check_placement -verbose
 
 # Routing of the touched nets
+# The router's first three passes route only the nets without wires and
+# hold every other wire as it is. The nets that the repair changed have
+# lost their wires already, and those of moved cells lose them here.
 set touched [eco_touched_nets $placement]
-set truncated [eco_truncated_nets]
-puts "eco: [llength $touched] touched nets with wires, [llength $truncated] nets with truncated stubs, routed again"
-set touched [concat $touched $truncated]
 foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+  odb::dbWire_destroy [$net getWire]
 }
+puts "eco: wires of [llength $touched] touched nets destroyed, [eco_unrouted_count] nets to route"
 global_route -end_incremental -allow_congestion
 set route_args [list -droute_end_iter 64 -verbose 1]
 eco_route $reports_dir/eco_drc.rpt $route_args
@@ -108,14 +117,26 @@ global_connect
 check_placement -verbose
 
 # Extraction after the repair
-extract_corners $spef_dir/after
+# The database is written ahead of the extraction, which would reorder its
+# wires, and takes its final name only once the comparison has passed.
+set checked_db $build_dir/eco_unchecked.odb
+write_db $checked_db
+extract_corners $build_dir/eco_spef/after
 set after [eco_figures "after"]
 puts "eco: antenna nets [format %d $antenna_nets]"
-eco_compare $before $after
+set rejected [eco_worse $before $after]
 if {$antenna_nets > 0} {
-  error "eco: $antenna_nets nets over the antenna ratio after the repair"
+  lappend rejected "$antenna_nets nets over the antenna ratio"
 }
-write_db $build_dir/eco.odb
+if {[llength $rejected] > 0} {
+  # The rejected result is kept for inspection, and the routed database
+  # goes on to the final stage unchanged.
+  file rename -force $checked_db $build_dir/eco_rejected.odb
+  file copy -force $build_dir/droute.odb $build_dir/eco.odb
+  puts "eco: rejected ([join $rejected {, }]), kept as eco_rejected.odb; droute.odb passes through"
+  exit 0
+}
+file rename -force $checked_db $build_dir/eco.odb
 
 # Reports
 report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports_dir/eco_setup.rpt

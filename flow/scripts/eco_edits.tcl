@@ -27,7 +27,7 @@ proc eco_clean {figures} {
 # with both corners loaded the fast corner's removal checks on the output
 # registers (core_clk_div2) read up to 0.3 ns worse than sign-off's, and
 # setup sizing on the datapath reset moves them further.
-proc eco_compare {before after} {
+proc eco_worse {before after} {
   set worse {}
   foreach key {setup_wns setup_tns} {
     if {[dict get $after $key] < [dict get $before $key] - 0.001} {
@@ -39,10 +39,7 @@ proc eco_compare {before after} {
       lappend worse "$key [dict get $before $key] -> [dict get $after $key]"
     }
   }
-  if {[llength $worse] > 0} {
-    write_db $::env(FLOW_BUILD)/eco_rejected.odb
-    error "eco: worse than droute.odb once extracted ([join $worse {, }]), kept as eco_rejected.odb"
-  }
+  return $worse
 }
 
 # Master, location and orientation of every instance
@@ -102,32 +99,6 @@ proc eco_touched_nets {snapshot} {
   return [dict values $nets]
 }
 
-# Wired nets with a truncated end
-# The router ends its wires into the off-grid SRAM and pad pins with a stub
-# that has no extension. When it reads such a database back, it joins the
-# stub with the wire that meets it into one diagonal segment and stops
-# (DRT-1010), on nets that the ECO never touched. Every net with such a stub
-# (3,722 in the pass B5 database, all on an SRAM or pad pin) loses its wires
-# up front and is routed again, since the stubs that trip it cannot be told
-# apart in advance.
-proc eco_truncated_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$op == $odb::dbWireDecoder_POINT_EXT} {
-        lappend nets $net
-        break
-      }
-    }
-  }
-  return $nets
-}
-
 # Signal nets with two or more pins and no wires
 proc eco_unrouted_count {} {
   set count 0
@@ -142,10 +113,8 @@ proc eco_unrouted_count {} {
 
 # Detailed routing with a check of its result
 # On a routed block the router can stop on a pin without an access point
-# (DRT-1231) on a net that was not touched. It also stops on the wires that
-# it drew itself into off-grid SRAM and pad pins, which it reads back as
-# non-orthogonal (DRT-1010). The wires of those nets are destroyed and the
-# route runs again, at most twice.
+# (DRT-1231) on a net that was not touched. The wires of the nets on that
+# instance are destroyed and the route runs again, at most twice.
 proc eco_route {drc_file route_args} {
   set log [file rootname $drc_file].log
   set block [ord::get_db_block]
@@ -163,9 +132,6 @@ proc eco_route {drc_file route_args} {
       foreach iterm [$inst getITerms] {
         lappend nets [$iterm getNet]
       }
-    }
-    foreach {match name} [regexp -all -inline {non-orthogonal wire [^\n]* on net (\S+)} $text] {
-      lappend nets [$block findNet [string map {\\ ""} $name]]
     }
     set destroyed 0
     foreach net $nets {

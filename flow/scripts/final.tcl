@@ -1,8 +1,8 @@
 # Final database, DEF and netlist for the GDS, sign-off and the netlist checks
 
 set build_dir $::env(FLOW_BUILD)
-# The route's database, or the ECO's when FLOW_FINAL_SOURCE names it
-set source droute.odb
+# The ECO stage's database, or another stage's when FLOW_FINAL_SOURCE names it
+set source eco.odb
 if {[info exists ::env(FLOW_FINAL_SOURCE)]} {
   set source $::env(FLOW_FINAL_SOURCE)
 }

@@ -72,10 +72,9 @@ sign-off command `signoff`, which judges everything that the project builds.
 | `make cases` | regenerates the test inputs in `tests/cases` from the reference model |
 | `make model` | runs the Murphi models of the link protocol (needs the Debian package rumur; outside CI) |
 | `make xprop`, `make mbist-sim`, `make scan-sim` | the netlist checks that the sign-off command does not make |
-| `make resize`, `make cts`, `make shift-hold`, `make groute`, `make droute`, `make final`, `make gds` | flow stages after placement, to the final database and its GDS |
+| `make resize`, `make cts`, `make shift-hold`, `make groute`, `make droute`, `make eco`, `make final`, `make gds` | flow stages after placement, to the final database and its GDS; `eco` repairs the routed database on its extraction and routes the changes |
 | `make check-routed` | the floorplan check on the final database, with its signal wires, and once on a copy with a wire on TopMetal1, which must fail |
 | `make handoff` | the hand-off views of the final database in `build/handoff` (see `doc/integration.rst`) |
-| `make eco` | repair on the routed database on its extracted parasitics (on demand; its detailed route does not converge in this OpenROAD, see runs/eco-03) |
 | `make signoff` | rebuilds every stage from a clean checkout to GDS, then runs the full sign-off, its MBIST drop variant, the netlist checks on the final netlist, `check-routed` and `handoff` |
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`.
