@@ -141,6 +141,18 @@ prefix is decoded together with the first run's first code), or the band's
 end. It tracks the colour itself so that it can decode ahead, and tags each
 token with the bit offset just after it.
 
+The window update is the lane's tightest loop, because the code's length,
+found from the window, selects the next window in the same cycle. To keep the
+decision whether a code is taken out of that select, the decoder takes a code
+only when it is sure to fit. That is the case when the window holds at least
+16 valid bits (the longest code), or when the same code already fitted in the
+cycle before and the window has not moved since. The aligner then keeps the
+window unchanged on a signal from the leading zeros and the decoder's state
+alone, without the code's length. In a complete band every code has at least
+the 24 bits of EOFB behind it, and the window stays at 16 bits or more while
+words keep arriving, so the second case only arises when the lane's queue runs
+dry or the band is cut short. A code then takes two cycles.
+
 The changing-element engine holds a0, the colour and a window of eight
 reference-line entries, refilled by one 64-bit word (four entries) per cycle
 from the reference-line SRAM. Its one-cycle step compares a0 with the window,
@@ -163,6 +175,17 @@ has seen whether EOFB follows it, the expander pushes a line descriptor
 (plane, band, line number, last flag, slot) to the merger. At the band's end,
 good or not, it pushes a band-end marker.
 
+The expander decides each cycle whether the event at its head can be applied,
+and that decision drives the word being built, the fill queue, the event FIFO
+and the SRAM port. To keep it off the long wires, the word to be written goes
+through one staging register before the port registers at the SRAM's pins, and
+a descriptor or marker goes through one staging register before it enters the
+descriptor FIFO. A word decided in cycle n is on the SRAM's pins in cycle n+2
+and is written at the end of that cycle. A descriptor pushed in cycle n enters
+the FIFO at the end of cycle n+1, and it is pushed at the earliest in the cycle
+after the decision on the line's last word, so the merger never sees a
+descriptor before that word is written.
+
 Cycle bound
 ~~~~~~~~~~~
 
@@ -177,11 +200,15 @@ under a reference line with 2,048 changes is about 1,024 passes and takes about
 
 Of the 16 cycles of overhead, at most 5 are the turnaround from a line's last
 write to its first read as the reference line, and at most 4 are the decoder's
-restart.
+restart. A restart loads two words, so the window holds at least 33 bits, or
+all the bits up to the band's end, and the decoder's two-cycle codes (see
+Lanes) never occur on a complete band whose words arrive in time.
 
 The expander writes at most one word per cycle and works alongside the
 engine. A line costs it at most max(changes, 64) plus a few cycles, so it only
-limits sparse lines, which the output port limits anyway.
+limits sparse lines, which the output port limits anyway. Its staging
+registers add a cycle of latency to each word write and each descriptor, and
+nothing to this rate.
 
 Decoding errors
 ~~~~~~~~~~~~~~~

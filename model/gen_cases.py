@@ -211,6 +211,23 @@ def run_length_lines(rng):
     return coded
 
 
+def fill_tail_lines(rng, count):
+    """Lines that change densely from word 2 on and end in a few long jumps.
+
+    The last change of each line lies in its last word and the next line's
+    first change in word 2 or later. The jumps leave fill ranges that the
+    expander writes after the engine has moved on, so it finishes a line's
+    fills while the next line's first jump already waits.
+    """
+    lines = []
+    for _ in range(count):
+        start = 64 + 2 * rng.randrange(16)
+        dense = list(range(start, start + 2 * rng.randrange(240, 280), 2))
+        jumps = sorted(rng.sample(range(dense[-1] + 64, 1980), 3))
+        lines.append(tuple(dense + jumps + [rng.randrange(2016, WIDTH)]))
+    return lines
+
+
 def vr3_chain(reference):
     coder = t6.LineCoder(reference)
     while not coder.done:
@@ -561,20 +578,24 @@ def lines_case():
 
 
 def errors_case():
+    # The good bands end every line in long fill ranges, so each lane also
+    # finishes a line's fills while the next line's first jump waits.
     rng = random.Random(400)
+    tails = random.Random(410)
+    note = "fill ranges at every line end, next line opening with a jump"
     bands = [
         bad_code_band(0, 0, texture(rng, 3, 400)),
-        good_band(0, 1, texture(rng, 3, 400)),
+        good_band(0, 1, fill_tail_lines(tails, 3), note=note),
         garbage_band(0, 2, texture(rng, 2, 400)),
-        good_band(0, 3, texture(rng, 2, 400)),
+        good_band(0, 3, fill_tail_lines(tails, 2), note=note),
         missing_eofb_band(rng, 1, 0),
-        good_band(1, 1, texture(rng, 3, 400)),
+        good_band(1, 1, fill_tail_lines(tails, 3), note=note),
         run_past_end_band(1, 2, texture(rng, 3, 400)),
-        good_band(1, 3, texture(rng, 2, 400)),
+        good_band(1, 3, fill_tail_lines(tails, 2), note=note),
         short_length_band(2, 0, texture(rng, 3, 400)),
-        good_band(2, 1, texture(rng, 3, 400)),
+        good_band(2, 1, fill_tail_lines(tails, 3), note=note),
         long_length_band(3, 0, texture(rng, 3, 400)),
-        good_band(3, 1, texture(rng, 3, 400)),
+        good_band(3, 1, fill_tail_lines(tails, 3), note=note),
     ]
     return Case("errors", bands)
 

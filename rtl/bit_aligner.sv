@@ -26,6 +26,7 @@ module bit_aligner (
   input  logic [23:0] restart_offset,
 
   input  logic [16:1] consume,
+  input  logic        consume_none,
   output logic [23:0] window,
   output logic [24:1] window_have,
   output logic        window_tail,
@@ -41,7 +42,7 @@ module bit_aligner (
   logic [63:0] held;
   logic [4:0]  removed;
   logic [63:0] bits;
-  logic signed [7:0] bit_count;
+  logic [6:0]  merge_shift;
   logic [18:0] read_word;
   logic [18:0] stored_words;
   logic [18:0] popped_words;
@@ -172,6 +173,9 @@ module bit_aligner (
   end
 
   // Merge of the next word
+  // We keep the bit count plus 31 (`merge_shift`, 0 to 95), which is the
+  // right shift that puts the next ring word just below the valid bits, so
+  // no adder sits in front of the shifters.
   // Bits beyond the bit count are kept at zero in `held`, so a merge is a
   // plain OR. The decoder never reads bits beyond the count, so the next
   // window takes the ring word below the valid bits in every cycle and only
@@ -200,13 +204,13 @@ module bit_aligner (
   assign tail = {1'b0, read_word} == limit_end;
   assign word_full = read_word != limit[23:5] && !tail;
   assign words_stored = stored_words[3:0] - read_word[3:0];
-  assign merge = band_open && bit_count <= 8'sd32 && words_stored != 4'd0 && !tail;
+  assign merge = band_open && merge_shift <= 7'd63 && words_stored != 4'd0 && !tail;
   assign limit_mask = ~({32{1'b1}} >> limit[4:0]);
   assign word_mask = word_full ? {32{1'b1}} : limit_mask;
   assign read_raw = ring_word(ring, read_word[2:0]);
   assign read_data = read_raw & word_mask;
-  assign aligned = 64'({read_data, 63'd0} >> 7'(bit_count + 8'sd31));
-  assign aligned_raw = 64'({read_raw, 63'd0} >> 7'(bit_count + 8'sd31));
+  assign aligned = 64'({read_data, 63'd0} >> merge_shift);
+  assign aligned_raw = 64'({read_raw, 63'd0} >> merge_shift);
   assign merged = bits | (merge ? aligned : 64'd0);
   assign window_source = bits | aligned_raw;
 
@@ -230,7 +234,8 @@ module bit_aligner (
   logic              restart_second_full;
   logic [31:0]       restart_first_data;
   logic [31:0]       restart_second_data;
-  logic signed [7:0] restart_count;
+  logic [4:0]        offset_complement;
+  logic [6:0]        restart_shift;
   logic [54:0]       restart_source;
   logic [23:0]       restart_window;
   logic [63:0]       restart_first_held;
@@ -260,7 +265,8 @@ module bit_aligner (
   // Every outcome of the two word checks gets its own count and thermometer,
   // and the checks only pick one at the end. The sum of a full first word
   // and a partial second one is the partial count with its sign bit
-  // flipped, because that count lies between -31 and 31.
+  // flipped, because that count lies between -31 and 31. With the 31 added,
+  // the bit offset enters only as its complement.
   logic signed [5:0] partial_count;
   logic [5:0]        partial_after_full;
   logic [5:0]        full_count;
@@ -281,21 +287,23 @@ module bit_aligner (
     end
   end
 
+  assign offset_complement = ~restart_offset[4:0];
+
   always_comb begin
     if (!restart_first) begin
-      restart_count = -$signed({3'b000, restart_offset[4:0]});
+      restart_shift = {2'b00, offset_complement};
       restart_have = '0;
     end else if (!restart_first_full) begin
-      restart_count = 8'(partial_count);
+      restart_shift = {2'b00, limit[4:0]} + {2'b00, offset_complement};
       restart_have = partial_have;
     end else if (!restart_second) begin
-      restart_count = {2'b00, full_count};
+      restart_shift = {2'b01, offset_complement};
       restart_have = full_have;
     end else if (!restart_second_full) begin
-      restart_count = {2'b00, partial_after_full};
+      restart_shift = {1'b0, partial_after_full} + 7'd31;
       restart_have = partial_after_full_have;
     end else begin
-      restart_count = 8'sd64 - $signed({3'b000, restart_offset[4:0]});
+      restart_shift = {2'b10, offset_complement};
       restart_have = '1;
     end
   end
@@ -309,34 +317,47 @@ module bit_aligner (
   // shifted by the new code. The whole 64 bits are kept as merged, with the
   // code's length, and shifted in the next cycle by that registered length,
   // so the late select drives no 64-bit shifter.
+  // The pick for no code comes from the decoder as `consume_none`, decided
+  // without the code's length, rather than as a NOR of the late consume. A
+  // header or a restart blanks the choices of the window and the thermometer
+  // and adds its own value as one more term of the pick, so no multiplexer
+  // follows them.
   // Picks and encoders are written as column ORs, because synthesis keeps a
   // loop of ORs as a chain but builds a reduction as a tree.
+  logic              reload;
+  logic [23:0]       restart_window_term;
+  logic [24:1]       restart_have_term;
+  logic [63:0]       window_choice;
   logic [23:0]       next_window;
-  logic [16:0]       window_column [24];
+  logic [17:0]       window_column [24];
   logic [40:1]       base_have;
   logic [24:1]       next_have;
-  logic [16:0]       have_column [1:24];
+  logic [17:0]       have_column [1:24];
   logic [4:0]        consume_length;
   logic [16:1]       length_column;
-  logic signed [7:0] count_full;
-  logic signed [7:0] count_partial;
+  logic [7:0]        shift_full;
+  logic [7:0]        shift_partial;
   logic [40:1]       plain_have;
   logic [40:1]       full_word_have;
   logic [40:1]       partial_word_have;
-  logic [7:0]        count_choice [17];
+  logic [6:0]        shift_choice [17];
   logic [5:0]        low_choice [17];
   logic [16:0]       pick;
-  logic [16:0]       count_column [8];
+  logic [16:0]       shift_column [7];
   logic [16:0]       low_column [6];
-  logic [7:0]        next_count;
+  logic [6:0]        next_shift;
   logic [5:0]        low_sum;
   logic [18:0]       position_word_plus;
   logic [23:0]       next_position;
 
-  assign count_full = bit_count + 8'sd32;
-  assign count_partial = bit_count + $signed({3'b000, limit[4:0]});
+  assign reload = take_header || restart;
+  assign restart_window_term = (restart && !take_header) ? restart_window : 24'd0;
+  assign restart_have_term = (restart && !take_header) ? restart_have : 24'd0;
+
+  assign shift_full = {1'b0, merge_shift} + 8'd32;
+  assign shift_partial = {1'b0, merge_shift} + {3'b000, limit[4:0]};
   assign position_word_plus = position[23:5] + 19'd1;
-  assign pick = {consume, consume == 16'd0};
+  assign pick = {consume, consume_none};
 
   always_comb begin
     for (int length_bit = 0; length_bit < 5; length_bit++) begin
@@ -351,27 +372,32 @@ module bit_aligner (
   always_comb begin
     for (int length = 0; length <= 16; length++) begin
       if (!merge)
-        count_choice[length] = 8'(bit_count - 8'(length));
+        shift_choice[length] = 7'(merge_shift - 7'(length));
       else if (word_full)
-        count_choice[length] = 8'(count_full - 8'(length));
+        shift_choice[length] = 7'(shift_full - 8'(length));
       else
-        count_choice[length] = 8'(count_partial - 8'(length));
+        shift_choice[length] = 7'(shift_partial - 8'(length));
       low_choice[length] = {1'b0, position[4:0]} + 6'(length);
-      for (int bit_index = 0; bit_index < 8; bit_index++)
-        count_column[bit_index][length] = pick[length] & count_choice[length][bit_index];
+      for (int bit_index = 0; bit_index < 7; bit_index++)
+        shift_column[bit_index][length] = pick[length] & shift_choice[length][bit_index];
       for (int bit_index = 0; bit_index < 6; bit_index++)
         low_column[bit_index][length] = pick[length] & low_choice[length][bit_index];
     end
-    for (int bit_index = 0; bit_index < 8; bit_index++)
-      next_count[bit_index] = |count_column[bit_index];
+    for (int bit_index = 0; bit_index < 7; bit_index++)
+      next_shift[bit_index] = |shift_column[bit_index];
     for (int bit_index = 0; bit_index < 6; bit_index++)
       low_sum[bit_index] = |low_column[bit_index];
   end
 
+  assign next_position = {low_sum[5] ? position_word_plus : position[23:5], low_sum[4:0]};
+
+  assign window_choice = reload ? 64'd0 : window_source;
+
   always_comb begin
     for (int bit_index = 0; bit_index < 24; bit_index++) begin
       for (int length = 0; length <= 16; length++)
-        window_column[bit_index][length] = pick[length] & window_source[40 + bit_index - length];
+        window_column[bit_index][length] = pick[length] & window_choice[40 + bit_index - length];
+      window_column[bit_index][17] = restart_window_term[bit_index];
       next_window[bit_index] = |window_column[bit_index];
     end
   end
@@ -380,10 +406,12 @@ module bit_aligner (
   // n bits are valid), which keeps a compare out of its loop.
   always_comb begin
     for (int count = 1; count <= 40; count++) begin
-      plain_have[count] = bit_count >= $signed(8'(count));
-      full_word_have[count] = bit_count >= $signed(8'(count - 32));
-      partial_word_have[count] = count_partial >= $signed(8'(count));
-      if (!merge)
+      plain_have[count] = merge_shift >= 7'(count + 31);
+      full_word_have[count] = merge_shift >= 7'(count - 1);
+      partial_word_have[count] = shift_partial >= 8'(count + 31);
+      if (reload)
+        base_have[count] = 1'b0;
+      else if (!merge)
         base_have[count] = plain_have[count];
       else if (word_full)
         base_have[count] = full_word_have[count];
@@ -393,11 +421,10 @@ module bit_aligner (
     for (int count = 1; count <= 24; count++) begin
       for (int length = 0; length <= 16; length++)
         have_column[count][length] = pick[length] & base_have[count + length];
+      have_column[count][17] = restart_have_term[count];
       next_have[count] = |have_column[count];
     end
   end
-
-  assign next_position = {low_sum[5] ? position_word_plus : position[23:5], low_sum[4:0]};
 
   // Ring
   always_ff @(posedge clk) begin
@@ -415,37 +442,30 @@ module bit_aligner (
     if (take_header) begin
       held <= 64'd0;
       removed <= 5'd0;
-      window <= 24'd0;
     end else if (restart) begin
       held <= restart_held;
       removed <= 5'd0;
-      window <= restart_window;
     end else begin
       held <= merged;
       removed <= consume_length;
-      window <= next_window;
     end
+    window <= next_window;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       window_have <= '0;
-    end else if (take_header) begin
-      window_have <= '0;
-    end else if (restart) begin
-      window_have <= restart_have;
-    end else begin
+    else
       window_have <= next_have;
-    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bit_count <= 8'sd0;
+      merge_shift <= 7'd31;
       position <= 24'd0;
       read_word <= 19'd0;
     end else if (take_header) begin
-      bit_count <= 8'sd0;
+      merge_shift <= 7'd31;
       position <= 24'd0;
       read_word <= 19'd0;
     end else begin
@@ -456,11 +476,11 @@ module bit_aligner (
           read_word <= restart_next;
         else
           read_word <= restart_word;
-        bit_count <= restart_count;
+        merge_shift <= restart_shift;
         position <= restart_offset;
       end else begin
         read_word <= read_word + {18'd0, merge};
-        bit_count <= $signed(next_count);
+        merge_shift <= next_shift;
         position <= next_position;
       end
     end

@@ -519,6 +519,7 @@ module mode_decoder (
   logic        window_tail;
   logic [23:0] position;
   logic [16:1] consume;
+  logic        consume_none;
   logic        length_known;
   logic        length_match;
   logic        last_popped;
@@ -573,6 +574,7 @@ module mode_decoder (
     .restart        (restart_band),
     .restart_offset (restart_from),
     .consume        (consume),
+    .consume_none   (consume_none),
     .window         (window),
     .window_have    (window_have),
     .window_tail    (window_tail),
@@ -695,15 +697,33 @@ module mode_decoder (
   end
 
   // Advance and stop
+  // The aligner's pick for no code must not wait for the code's length, so
+  // we decode only when every matching code is known to fit. That is when
+  // the window holds 16 bits, the longest code, or when the code at the top
+  // already fitted in the last cycle and the window has not moved since.
+  // With fewer bits, which only happens while the queue runs dry or in a
+  // band cut short, a code thus takes two cycles. No code matches exactly
+  // when the leading zeros run too long for the context.
   logic       token_room;
+  logic       fits_ready;
   logic       decode_go;
+  logic       no_code;
   logic       advance;
   logic       stop;
   logic [1:0] stop_found;
 
-  assign decode_go = state == DECODE && token_room;
+  assign decode_go = state == DECODE && token_room && (window_have[16] || fits_ready);
+  assign no_code = in_mode ? (mode_horizontal ? window[20:13] == 8'd0 : window[23:18] == 6'd0) : window[23:16] == 8'd0;
   assign consume = decode_go ? code_fits : 16'd0;
+  assign consume_none = !decode_go || no_code;
   assign advance = consume != 16'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      fits_ready <= 1'b0;
+    else
+      fits_ready <= state == DECODE && !restart_band && !advance && code_fits != 16'd0;
+  end
 
   always_comb begin
     stop = 1'b0;

@@ -5,8 +5,8 @@
 // word being built and writes that word when an event lands in a later word.
 // Words that hold no change are queued as fill ranges and written in the
 // cycles the port is free, so a line takes about max(events, 64) cycles. A
-// line's descriptor follows its last fill word, and a band-end marker follows
-// the band's lines.
+// line's descriptor follows its last fill word through a staging register,
+// and a band-end marker follows the band's lines.
 module raster_expander (
   input  logic        clk,
   input  logic        rst_n,
@@ -95,8 +95,11 @@ module raster_expander (
   logic [2:0]  slots_used;
   logic [9:0]  line_count;
 
-  // Fill queue, entry 0 at the head
-  logic [1:0]       fill_valid;
+  // Fill queue, two entries in a ring
+  logic             fill_any;
+  logic             fill_full;
+  logic             fill_head;
+  logic             fill_tail;
   logic [1:0][1:0]  fill_slot;
   logic [1:0][6:0]  fill_from;
   logic [1:0][5:0]  fill_to;
@@ -112,9 +115,13 @@ module raster_expander (
   logic [2:0]       line_head;
   logic [2:0]       line_tail;
   logic [3:0]       line_count_queued;
+  logic [3:0]       line_held;
   logic             line_room;
   logic             line_push;
   logic [21:0]      line_push_entry;
+  logic             line_staged;
+  logic [21:0]      line_stage_entry;
+  logic             line_taken;
   logic             line_popped;
 
   // Apply events
@@ -136,30 +143,63 @@ module raster_expander (
   // Word match, registered with the head
   // The word that the next head meets is the current one, the current
   // head's word after a move, or zero after a line or band end. We compare
-  // the incoming head with all three and pick late, so the decode below
-  // starts at a flop.
-  logic [5:0] incoming_word;
+  // both possible heads, the FIFO entry and the input, with all three and
+  // pick late, so that neither the decode below nor the pop sits in front
+  // of a compare.
+  logic [5:0] entry_word;
+  logic [5:0] input_word;
+  logic [5:0] word_after;
+  logic [5:0] change_after;
+  logic [2:0] entry_same;
+  logic [2:0] entry_next;
+  logic [2:0] input_same;
+  logic [2:0] input_next;
   logic       word_moves;
   logic       word_clears;
+  logic       same_entry;
+  logic       next_entry;
+  logic       same_input;
+  logic       next_input;
 
-  assign incoming_word = head_next[10:5];
+  assign entry_word = event_entry[event_head][10:5];
+  assign input_word = event_data[10:5];
+  assign word_after = word + 6'd1;
+  assign change_after = change_word + 6'd1;
+
+  assign entry_same = {entry_word == 6'd0, entry_word == change_word, entry_word == word};
+  assign entry_next = {entry_word == 6'd1, entry_word == change_after, entry_word == word_after};
+  assign input_same = {input_word == 6'd0, input_word == change_word, input_word == word};
+  assign input_next = {input_word == 6'd1, input_word == change_after, input_word == word_after};
+
   assign word_clears = fill_push_line || band_end;
   assign word_moves = apply && (head_kind == EVENT_CHANGE || head_kind == EVENT_PASS) && !same_word;
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      if (word_clears) begin
-        same_word <= incoming_word == 6'd0;
-        next_word <= incoming_word == 6'd1;
-      end else if (word_moves) begin
-        same_word <= incoming_word == change_word;
-        next_word <= incoming_word == change_word + 6'd1;
-      end else begin
-        same_word <= incoming_word == word;
-        next_word <= incoming_word == word + 6'd1;
-      end
+  always_comb begin
+    if (word_clears) begin
+      same_entry = entry_same[2];
+      next_entry = entry_next[2];
+      same_input = input_same[2];
+      next_input = input_next[2];
+    end else if (word_moves) begin
+      same_entry = entry_same[1];
+      next_entry = entry_next[1];
+      same_input = input_same[1];
+      next_input = input_next[1];
+    end else begin
+      same_entry = entry_same[0];
+      next_entry = entry_next[0];
+      same_input = input_same[0];
+      next_input = input_next[0];
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      same_word <= head_bypass ? same_input : same_entry;
+      next_word <= head_bypass ? next_input : next_entry;
+    end
+  end
+
   assign slot_ready = line_open || slots_used != 3'd4;
   assign line_slot_now = line_open ? slot : next_slot;
 
@@ -171,18 +211,18 @@ module raster_expander (
     band_end = 1'b0;
     if (head_valid) begin
       if (head_kind == EVENT_CHANGE || head_kind == EVENT_PASS) begin
-        apply = slot_ready && (same_word || next_word || !fill_valid[1]);
+        apply = slot_ready && (same_word || next_word || !fill_full);
         apply_write = apply && !same_word;
         fill_push = apply && !same_word && !next_word;
       end else if (head_kind == EVENT_LINE) begin
-        apply = slot_ready && !fill_valid[1];
+        apply = slot_ready && !fill_full;
         apply_write = apply;
         fill_push = apply;
         fill_push_line = apply;
       end else begin
         // The fill queue must be empty so that the marker follows every
         // line of the band and no fill of a dropped line is still pending.
-        apply = !fill_valid[0] && line_room;
+        apply = !fill_any && line_room;
         band_end = apply;
       end
     end
@@ -256,60 +296,92 @@ module raster_expander (
   end
 
   // Fill queue and port
-  logic fill_empty;
-  logic fill_write;
-  logic fill_done;
-  logic fill_pop;
+  // A push goes to the tail and a pop moves the head, so neither waits for
+  // the other. A push never meets a full queue, and with one entry the head
+  // and tail differ, so a push and a fill write never touch the same entry.
+  logic       fill_empty;
+  logic       fill_write;
+  logic       fill_done;
+  logic       fill_pop;
+  logic [1:0] fill_slot_head;
+  logic [6:0] fill_from_head;
+  logic [5:0] fill_to_head;
+  logic       fill_colour_head;
+  logic       fill_line_head;
 
-  assign fill_empty = fill_from[0] > {1'b0, fill_to[0]};
-  assign fill_write = fill_valid[0] && !fill_empty && !apply_write;
-  assign fill_done = fill_valid[0] && fill_empty && line_room;
-  assign fill_pop = fill_done || (fill_write && !fill_line[0] && fill_from[0][5:0] == fill_to[0]);
+  assign fill_slot_head = fill_slot[fill_head];
+  assign fill_from_head = fill_from[fill_head];
+  assign fill_to_head = fill_to[fill_head];
+  assign fill_colour_head = fill_colour[fill_head];
+  assign fill_line_head = fill_line[fill_head];
+
+  assign fill_empty = fill_from_head > {1'b0, fill_to_head};
+  assign fill_write = fill_any && !fill_empty && !apply_write;
+  assign fill_done = fill_any && fill_empty && line_room;
+  assign fill_pop = fill_done || (fill_write && !fill_line_head && fill_from_head[5:0] == fill_to_head);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_valid <= '0;
+      fill_any <= 1'b0;
+      fill_full <= 1'b0;
+      fill_head <= 1'b0;
+      fill_tail <= 1'b0;
     end else begin
       if (fill_pop)
-        fill_valid <= {1'b0, fill_valid[1]};
-      if (fill_push) begin
-        if (fill_pop)
-          fill_valid[fill_valid[1]] <= 1'b1;
-        else
-          fill_valid[fill_valid[0]] <= 1'b1;
+        fill_head <= !fill_head;
+      if (fill_push)
+        fill_tail <= !fill_tail;
+      if (fill_push && !fill_pop) begin
+        fill_any <= 1'b1;
+        fill_full <= fill_any;
+      end else if (fill_pop && !fill_push) begin
+        fill_any <= fill_full;
+        fill_full <= 1'b0;
       end
     end
   end
 
-  logic push_index;
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (fill_push && fill_tail == 1'(entry)) begin
+        fill_slot[entry] <= line_slot_now;
+        fill_from[entry] <= {1'b0, word} + 7'd1;
+        fill_to[entry] <= fill_push_line ? 6'd63 : change_word - 6'd1;
+        fill_colour[entry] <= colour;
+        fill_line[entry] <= fill_push_line;
+        fill_last[entry] <= head_data[8];
+        fill_plane[entry] <= head_data[7:6];
+        fill_band[entry] <= head_data[5:0];
+        fill_number[entry] <= line_count;
+      end else if (fill_write && fill_head == 1'(entry)) begin
+        fill_from[entry] <= fill_from[entry] + 7'd1;
+      end
+    end
+  end
 
-  assign push_index = fill_pop ? fill_valid[1] : fill_valid[0];
+  // Raster port
+  // The word to write is staged a cycle before it reaches the port
+  // registers, which sit at the SRAM's pins, away from the apply decision.
+  // Address and data are loaded in every cycle, and only the enable says
+  // whether they are written.
+  logic        write_valid;
+  logic [7:0]  write_addr;
+  logic [31:0] write_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      write_valid <= 1'b0;
+    else
+      write_valid <= apply_write || fill_write;
+  end
 
   always_ff @(posedge clk) begin
-    if (fill_pop) begin
-      fill_slot[0] <= fill_slot[1];
-      fill_from[0] <= fill_from[1];
-      fill_to[0] <= fill_to[1];
-      fill_colour[0] <= fill_colour[1];
-      fill_line[0] <= fill_line[1];
-      fill_last[0] <= fill_last[1];
-      fill_plane[0] <= fill_plane[1];
-      fill_band[0] <= fill_band[1];
-      fill_number[0] <= fill_number[1];
-    end else if (fill_write) begin
-      fill_from[0] <= fill_from[0] + 7'd1;
-    end
-
-    if (fill_push) begin
-      fill_slot[push_index] <= line_slot_now;
-      fill_from[push_index] <= {1'b0, word} + 7'd1;
-      fill_to[push_index] <= fill_push_line ? 6'd63 : change_word - 6'd1;
-      fill_colour[push_index] <= colour;
-      fill_line[push_index] <= fill_push_line;
-      fill_last[push_index] <= head_data[8];
-      fill_plane[push_index] <= head_data[7:6];
-      fill_band[push_index] <= head_data[5:0];
-      fill_number[push_index] <= line_count;
+    if (apply_write) begin
+      write_addr <= {line_slot_now, word};
+      write_data <= pixels;
+    end else begin
+      write_addr <= {fill_slot_head, fill_from_head[5:0]};
+      write_data <= {32{fill_colour_head}};
     end
   end
 
@@ -319,46 +391,59 @@ module raster_expander (
       raster_addr <= '0;
       raster_din <= '0;
     end else begin
-      raster_men <= apply_write || fill_write;
-      if (apply_write) begin
-        raster_addr <= {line_slot_now, word};
-        raster_din <= pixels;
-      end else if (fill_write) begin
-        raster_addr <= {fill_slot[0], fill_from[0][5:0]};
-        raster_din <= {32{fill_colour[0]}};
-      end
+      raster_men <= write_valid;
+      raster_addr <= write_addr;
+      raster_din <= write_data;
     end
   end
 
   // Descriptors
-  assign line_room = line_count_queued != 4'd8;
-  assign line_push = fill_done && fill_line[0] || band_end;
+  // A descriptor or marker waits a cycle in the staging register before it
+  // enters the FIFO, to keep the push decision off the FIFO's write enables.
+  // line_held counts the staged entry too, so room is never promised twice.
+  assign line_room = line_held != 4'd8;
+  assign line_push = fill_done && fill_line_head || band_end;
   assign line_push_entry = band_end ?
                            {1'b1, head_data[7:6], head_data[5:0], line_count, 1'b0, 2'b00} :
-                           {1'b0, fill_plane[0], fill_band[0], fill_number[0], fill_last[0], fill_slot[0]};
-  assign line_popped = line_pop && line_valid && !line_marker;
+                           {1'b0, fill_plane[fill_head], fill_band[fill_head], fill_number[fill_head],
+                            fill_last[fill_head], fill_slot_head};
+  assign line_taken = line_pop && line_valid;
+  assign line_popped = line_taken && !line_marker;
   assign line_valid = line_count_queued != 4'd0;
   assign {line_marker, line_plane, line_band, line_number, line_last, line_slot} = line_entry[line_head];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      line_staged <= 1'b0;
+    else
+      line_staged <= line_push;
+  end
+
+  always_ff @(posedge clk) begin
+    line_stage_entry <= line_push_entry;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_head <= '0;
       line_tail <= '0;
       line_count_queued <= '0;
+      line_held <= '0;
     end else begin
-      if (line_push)
+      if (line_staged)
         line_tail <= line_tail + 3'd1;
-      if (line_pop && line_valid)
+      if (line_taken)
         line_head <= line_head + 3'd1;
-      line_count_queued <= line_count_queued + {3'b000, line_push} - {3'b000, line_pop && line_valid};
+      line_count_queued <= line_count_queued + {3'b000, line_staged} - {3'b000, line_taken};
+      line_held <= line_held + {3'b000, line_push} - {3'b000, line_taken};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (line_push)
-      line_entry[line_tail] <= line_push_entry;
+    if (line_staged)
+      line_entry[line_tail] <= line_stage_entry;
   end
 
-  assign busy = head_valid || line_open || fill_valid[0] || line_valid || raster_men;
+  assign busy = head_valid || line_open || fill_any || line_staged || line_valid || write_valid || raster_men;
 
 endmodule
