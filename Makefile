@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 CONFIG := signoff/goldenrod.toml
 
-.PHONY: all cases rtl-check bench early ci signoff model clean
+.PHONY: all cases rtl-check bench listed-misses early ci signoff model clean
 
 all: place
 
@@ -36,12 +36,19 @@ rtl-check:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
+# Known failing bench run, kept out of design.json because the sign-off's
+# coverage and mutants checks need every bench run to pass. The target
+# fails when the run passes or fails in any other way.
+MISS_PLUSARGS ?= +test=lines +case=dense_jumps
+listed-misses:
+	python3 tests/misses/listed_misses.py --plusargs "$(MISS_PLUSARGS)" --build build/miss
+
 # Constraints and taps of the placed design
 early: place
 	signoff run $(CONFIG) --early build/flow/place/goldenrod_mmr.odb
 
 # What CI runs on every landing
-ci: rtl-check bench place check-floorplan early
+ci: rtl-check bench listed-misses place check-floorplan early
 
 # Every level from a clean checkout to GDS, then the whole sign-off, the
 # MBIST drop variant and the netlist checks on the final netlist. Every step

@@ -9,7 +9,8 @@ named by their ``+test`` argument. R1 rows come from the first review of the
 plan, R2 rows from a second review of the plan, and P rows from the
 project's own work since. E rows come from a review of the lane engine's
 new loop structure against the specification by a reviewer who saw only
-the specification and the change, and S rows from the first whole sign-off.
+the specification and the change, and S rows from the first whole sign-off
+and the testbench runs that followed it.
 
 .. list-table::
    :header-rows: 1
@@ -206,6 +207,27 @@ the specification and the change, and S rows from the first whole sign-off.
      - None yet.
      - open: a bench assertion comparing the flags with the same-cycle
        formula, or a bounded proof of the two versions
+   * - E-6
+     - Line k changes only at pixels 2,046 and 2,047, and line k+1 is white
+       for 64 pixels, then changes at every pixel. Line k's fill range and
+       its line entry fill the two-entry fill ring, so line k+1's first
+       event (word 2) waits about 62 cycles while words 1 to 62 are
+       written, and the engine stalls 47 to 51 cycles once the event FIFO
+       is full. Line k+1 then takes about 2,040 cycles against its 1,984
+       changes plus 16. The 2,064-cycle worst line still holds. The old
+       queue had the same depth.
+     - moderate
+     - None yet. A three-entry ring removes the case in a cycle model, or
+       the cycle bound takes up to 62 cycles for such a line.
+     - open, the same cause as S-5
+   * - E-7
+     - The specification's cell count, freeze commit and outline figures
+       come from before the expander and aligner change, which adds about
+       70 flops a lane.
+     - minor
+     - The size check and outline rule are run again on the new RTL and
+       the figures updated.
+     - open until the chip is synthesized on this RTL
    * - S-1
      - The floorplan recomputed the outline from each netlist, so any RTL
        change after the freeze moved the die.
@@ -238,3 +260,13 @@ the specification and the change, and S rows from the first whole sign-off.
      - The stage now repairs on the extracted parasitics, but its detailed
        route does not converge in this OpenROAD, so it stays on demand.
      - runs/eco-03 (open)
+   * - S-5
+     - A line of about 268 dense changes that ends in three long jumps, then
+       the next line. The expander's two-entry fill queue is still writing
+       the first line's fill ranges while the next line's first change
+       waits, so the next header leaves 304 to 322 cycles after the one
+       before, 10 to 13 cycles over the limit of the line's bound.
+     - moderate
+     - None yet. On such lines the expander's fill queue, not the engine,
+       sets the line time.
+     - ``make listed-misses`` on case ``dense_jumps`` (open)

@@ -66,8 +66,9 @@ area at 53% utilization (see Die outline).
 
 The chip synthesized whole comes to more than the units' sum. At the first
 RTL freeze it had 82,491 logic cells (sign-off size check, buffers and ties
-aside, runs/signoff-03), and with the engine's flags computed a cycle ahead
-86,609 (the same check on the current RTL). The flow synthesizes the chip
+aside, runs/signoff-03), with the engine's flags computed a cycle ahead
+86,609, and with the expander's staged writes and the aligner's new pick
+85,953 (the same check on the current RTL). The flow synthesizes the chip
 flat with ABC's script for the 8.47 ns period, which duplicates logic on
 the long cones that the units' own runs did not time, and every flop that
 has no reset in the RTL takes a tie cell. The size check allows 1.5 times
@@ -79,7 +80,8 @@ count                  logic cells
 required (plan)        31,000
 units, measured        about 55,000
 chip, first freeze     82,491
-chip, current RTL      86,609
+chip, engine flags     86,609
+chip, current RTL      85,953
 size check ceiling     93,000
 =====================  ==========
 

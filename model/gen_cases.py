@@ -600,6 +600,14 @@ def errors_case():
     return Case("errors", bands)
 
 
+def dense_jumps_case():
+    # The lines of the errors case's good bands, in one plane alone, so that
+    # the lines run checks their header spacing against the bound.
+    rng = random.Random(900)
+    bands = [good_band(0, 0, fill_tail_lines(rng, 4), note="dense lines that end in three long jumps")]
+    return Case("dense_jumps", bands)
+
+
 def short_bands():
     rng = random.Random(500)
     bands = [good_band(plane, 1, texture(rng, 2, 30)) for plane in range(3)]
@@ -673,15 +681,15 @@ def main():
 
     makers = {"workload": workload_case, "short": short_cases, "lines": lines_case,
               "mixed": mixed_case, "errors": errors_case, "lane_change": lane_change_case,
-              "window": window_case, "left": left_case}
+              "window": window_case, "left": left_case, "dense_jumps": dense_jumps_case}
     names = arguments.cases or list(makers)
     for name in names:
         made = makers[name]()
         for case in made if isinstance(made, list) else [made]:
             case.write(arguments.out)
-            if case.name == "lines":
+            if case.name in ("lines", "dense_jumps"):
                 bounds = [stats.bound for _, _, stats in case.output_lines]
-                (arguments.out / "lines" / "bound.hex").write_text(hex_lines(bounds, 8))
+                (arguments.out / case.name / "bound.hex").write_text(hex_lines(bounds, 8))
             if case.outcome.band_error:
                 (arguments.out / case.name / "band_error.hex").write_text(hex_lines([case.outcome.band_error], 8))
             print(f"{case.name}: {len(case.words)} link words, {len(case.expect)} expected words, "

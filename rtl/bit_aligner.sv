@@ -218,9 +218,9 @@ module bit_aligner (
   // A restart loads the word at the offset and the one after it, so the
   // window holds at least 33 bits in the next cycle and the decoder can take
   // any code at once. The window takes both words as they are, and `held`
-  // only the stored part below the limit. The bit count starts negative when
-  // neither word is stored, which drops the bits ahead of the offset at the
-  // next merge. The restart offset never lies beyond the limit, so equal
+  // only the stored part below the limit. When neither word is stored,
+  // merge_shift starts below 31, which drops the bits ahead of the offset at
+  // the next merge. The restart offset never lies beyond the limit, so equal
   // compares with the limit's word stand in for the ordered ones.
   logic [3:0]        restart_distance;
   logic              restart_at_limit;

@@ -68,7 +68,8 @@ sign-off command `signoff`, which judges everything that the project builds.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the testbench, coverage and mutants on the RTL, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed design |
+| `make ci` | the test command: the testbench, coverage and mutants on the RTL, the listed miss, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed design |
+| `make listed-misses` | runs `+test=lines +case=dense_jumps`, which the sign-off bench leaves out, on its own Verilator build of the testbench. It passes while the run fails on header spacing alone, and fails when the run passes or fails in any other way |
 | `make cases` | regenerates the test inputs in `tests/cases` from the reference model |
 | `make model` | runs the Murphi models of the link protocol (needs the Debian package rumur; outside CI) |
 | `make xprop`, `make mbist-sim`, `make scan-sim` | the netlist checks that the sign-off command does not make |
