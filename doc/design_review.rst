@@ -225,9 +225,10 @@ and the testbench runs that followed it.
        come from before the expander and aligner change, which adds about
        70 flops a lane.
      - minor
-     - The size check and outline rule are run again on the new RTL and
-       the figures updated.
-     - open until the chip is synthesized on this RTL
+     - The size check on the new RTL gives 85,953 logic cells, which the
+       specification now gives, with the freeze at commit 8081fc4. The
+       outline stays fixed at the frozen 3,242.6 um square.
+     - sign-off size check on 8081fc4; placement not yet run
    * - S-1
      - The floorplan recomputed the outline from each netlist, so any RTL
        change after the freeze moved the die.
@@ -257,9 +258,12 @@ and the testbench runs that followed it.
      - The ECO stage was scripted but stopped in this OpenROAD, so it was
        kept out of the chain and the last violations had no scripted fix.
      - moderate
-     - The stage now repairs on the extracted parasitics, but its detailed
-       route does not converge in this OpenROAD, so it stays on demand.
-     - runs/eco-03 (open)
+     - The stage's own extraction had reordered the routed wires and
+       dropped the router's patches. It now reads the route stage's SPEF,
+       routes only the changed nets (0 violations on a small SRAM block,
+       runs/eco-04) and sits between the detailed route and the final
+       database.
+     - runs/eco-04; on the chip, runs/eco-05
    * - S-5
      - A line of about 268 dense changes that ends in three long jumps, then
        the next line. The expander's two-entry fill queue is still writing

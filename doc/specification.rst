@@ -482,10 +482,14 @@ of the limits (die_area_um2 between 10,500,000 and 10,530,000 um²).
 
 During closure an RTL change is made only for a reason from a report, a
 review finding or a failing test, and the freeze is then declared again.
-The RTL is now frozen at commit 42f9572, which registers the engine's pop and
+The RTL was frozen at commit 42f9572, which registers the engine's pop and
 stall decisions a cycle ahead (the worst path, a0 into head_valid, held
 -2.07 ns placed and -1.41 ns routed) and the link accept ahead of its
-synchronizer (review P-2).
+synchronizer (review P-2). It is frozen again at commit 8081fc4, whose
+expander stages its word writes and descriptor pushes and whose aligner
+takes its no-code pick from the decoder (the expander held the worst routed
+core_clk path at -1.13 ns, and the aligner's window loop -0.84 ns placed;
+runs/rtl-loops-01).
 
 Floorplan
 ---------
