@@ -27,10 +27,23 @@ foreach port [all_outputs] {
 if {$extest_timed} {
   # In the TAP mode the board tester samples these pins on TCK, so they get
   # half a TCK period from the update register, beside their function
-  # budgets. The timer finds no path from a function clock to the TCK
-  # budget, even unconstrained, so no exception is needed for that mix.
+  # budgets.
   set_output_delay -clock tck -max [expr {0.5 * $tck_period}] -add_delay $extest_pins
   set_output_delay -clock tck -min 0.0 -add_delay $extest_pins
+  # Function registers reach the same pins through the EXTEST multiplexer,
+  # but the tester samples on TCK only under EXTEST, when the boundary
+  # register drives them. Timed against the TCK budget under the crossing
+  # bound, spi_miso and out_plane missed by up to 47.8 ns (signoff-04), so
+  # function launches into the TCK budget are false.
+  set function_clocks {}
+  foreach group $clock_groups {
+    foreach clock_name $group {
+      if {$clock_name ne "tck"} {
+        lappend function_clocks $clock_name
+      }
+    }
+  }
+  set_false_path -from [get_clocks $function_clocks] -to [get_clocks tck] -through $extest_pins
 } else {
   # In the other modes EXTEST is never loaded, and the loop above would hold
   # the tck paths to these pins to the crossing bound against their function
