@@ -42,3 +42,5 @@ droute-05,detailed route of groute-07 (extracted),-1.302,-264.4,0.008,0,0,not ru
 eco-04,ECO route found on a small routed block (chip not run),not run,not run,not run,not run,not run,not run
 place-06,placement and shift hold (chains from rx_clk heads; timing-driven placement tried),-2.166,-379.5,-0.235,not run,not run,3283020
 groute-08,global route with repair (pass C2: chains from rx_clk heads),-1.302,-60.7,0.103,0,not run,3464385
+droute-06,detailed route of groute-08 (extracted),-1.603,-472.4,-0.030,0,0,3464500
+eco-05,ECO on droute-06 (extracted; 180 cells; 451 nets routed),-1.585,-452.2,0.027,0,0,not run
