@@ -1,7 +1,7 @@
 droute-06: pass C2 routed
 =========================
 
-groute-08's database routed in detail on 8 threads in 53 minutes: 0
+groute-08's database routed in detail on 8 threads in about an hour: 0
 violations after the fifth iteration, then 17 antenna nets got 21 diodes
 and the second route ended at 0 violations. The flow's extraction, with
 both corners in one session::
