@@ -300,12 +300,12 @@ foreach inst [$block getInsts] {
 # to Metal5. Power straps on the top metals may cross it.
 set keepout [list [expr {[$core xMax] - round($keepout_side * $dbu)}] [expr {[$core yMax] - round($keepout_side * $dbu)}] \
   [$core xMax] [$core yMax]]
-# The keep-out's south edge lies 0.12 um inside a row, and that row's top
-# rail is cut where it meets the obstruction, so a cell placed there east of
-# the edge had its VDD pin unconnected (PSM-0069). The placement blockage
-# reaches down to the row's bottom.
+# The keep-out's south edge lies 0.12 um inside a row, so the rail between
+# that row and the one below reaches into the obstruction and is cut there.
+# A cell placed in the row below, east of the edge, had its VDD pin
+# unconnected (PSM-0069), so the placement blockage takes in both rows.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set row_floor [expr {[$core yMin] + (([lindex $keepout 1] - [$core yMin]) / $row_height) * $row_height}]
+set row_floor [expr {[$core yMin] + (([lindex $keepout 1] - [$core yMin]) / $row_height - 1) * $row_height}]
 odb::dbBlockage_create $block [lindex $keepout 0] $row_floor [lindex $keepout 2] [lindex $keepout 3]
 set tech [ord::get_db_tech]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
