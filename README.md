@@ -8,56 +8,60 @@ and are decoded by four lanes into 2,048-pixel raster lines, which leave on a
 SPI register port, an IEEE 1149.1 TAP with a boundary register, March C-
 MBIST on every SRAM, and eight scan chains, on a die of 3,242.6 um square.
 
-![Routed layout of droute-04: pads, the central column of eight 512x64
-SRAMs, the turned queue SRAM on the west edge, the raster SRAMs on the east
-edge and the empty northeast keep-out](runs/routed.png)
+![Routed layout of pass C2 after the ECO stage (runs/eco-05): pads, the
+central column of eight 512x64 SRAMs, the turned queue SRAM on the west
+edge, the raster SRAMs on the east edge and the empty northeast
+keep-out](runs/routed.png)
 
 The chip is not signed off, and no run of `make signoff` has been made at
-one commit yet. The RTL is frozen again at commit 42f9572, whose lane engine
-registers its pop and stall decisions a cycle ahead and whose link accept
-leaves a register ahead of its synchronizer. That RTL is placed, its
-clock tree built and routed (runs/resize-06, runs/groute-07,
-runs/droute-05) but not yet signed off. The signed-off figures below come
-from the first freeze (commit cabaf2a, databases droute-02 and droute-04),
-judged against the current limits where the run says so, and the flow's
-own figures for the new RTL are in the rows that name resize-06, groute-07
-and droute-05. The open items stand in `signoff/pending`.
+one commit yet. The RTL is frozen at commit 8081fc4, whose expander stages
+its SRAM writes and descriptor pushes and whose aligner takes its no-code
+pick from the decoder (runs/rtl-loops-01). That RTL has passed the bench,
+coverage and mutants and the size check, but it is not yet placed. The
+layout figures below come from pass C2, the RTL before it (42f9572) with
+this flow: routed, repaired by the ECO stage and judged by the sign-off's
+timing checks and LVS in parts (runs/signoff-04). Rows that name older runs
+come from the first freeze (commit cabaf2a). The open items stand in
+`signoff/pending`.
 
 ## Targets
 
 | target | required | measured | run |
 |---|---|---|---|
-| press throughput, dense halftone, four planes | at least 50,000 lines/s | 51,607 lines/s | bench on RTL 42f9572 |
-| press throughput, plane C at 1 bit per change and M, Y, K at 3 | at least 50,000 lines/s | 54,763 lines/s | bench on RTL 42f9572 |
-| setup at the slow corner, placed, ideal clocks | worst slack no worse than -0.42 ns (5% of the period) | -1.97 ns in the logic (engine flag path), -2.17 ns at the ports | runs/resize-06 |
-| setup at the slow corner, routed (flow's extraction) | met | -1.30 ns (-1.13 ns in core_clk, lane 3's expander; -1.02 ns on the scan inputs against the function crossing bound); rx_stall +0.55 ns; 0 router violations, 0 antenna nets | runs/droute-05 |
-| setup at the slow corner, global route (estimate) | met after routing | -1.33 ns (lane 3's expander), rx_stall +0.31 ns, and -1.12 ns on the scan inputs against the function crossing bound | runs/groute-07 |
-| setup in every mode, signed off | met at the slow, typical and fast corners | -1.41 ns at the slow corner in func, mbist and tap; +1.76 ns typical, +2.63 ns fast; shift -0.10 ns at the fast corner (the boundary register's -13.30 ns is gone with the mode's crossing bound) | runs/signoff-03, runs/sdc-01 (droute-04) |
-| hold in every mode, signed off | met | -0.054 ns at the fast corner; shift -3.41 ns at the scan inputs; pass C1 meets shift hold on its placement (+0.101 and +0.042 ns) | runs/sdc-01, runs/resize-06 |
+| press throughput, dense halftone, four planes | at least 50,000 lines/s | 51,607 lines/s | bench on RTL 8081fc4 |
+| press throughput, plane C at 1 bit per change and M, Y, K at 3 | at least 50,000 lines/s | 54,763 lines/s | bench on RTL 8081fc4 |
+| setup at the slow corner, placed, ideal clocks | worst slack no worse than -0.42 ns (5% of the period) | -1.69 ns in the logic (engine flag path, four fanout trees in a row), -2.17 ns at the ports; RTL 8081fc4 not yet placed | runs/place-06 |
+| setup at the slow corner, routed (flow's extraction) | met | -1.60 ns before the ECO stage, -1.585 ns after it (the dispatcher's record path); scan inputs met; 0 router violations, 0 antenna nets | runs/droute-06, runs/eco-05 |
+| setup at the slow corner, global route (estimate) | met after routing | -1.30 ns (out_clk, two-corner session), -1.11 ns in core_clk; scan inputs met; no overflow | runs/groute-08 |
+| setup in every mode, signed off | met at the slow, typical and fast corners | -1.585 ns at the slow corner in func, mbist and tap (409 endpoints); +2.17 ns typical, +2.82 ns fast; shift met | runs/signoff-04 (pass C2) |
+| hold in every mode, signed off | met | met in every mode at every corner, worst +0.031 ns (fast) | runs/signoff-04 (pass C2) |
 | recovery and removal | met | met | runs/signoff-03 |
-| output ports | met | rx_stall -0.45 ns; out_* met; EXTEST outputs in the tap mode +39.0 ns | runs/sdc-01 |
-| global route | no overflow | 0 | runs/groute-05 |
-| detailed route | no violation | 0 violations, 0 antenna nets | runs/groute-05 (droute-04) |
-| DRC | clean | density only on the first GDS (runs/signoff-02); clean on droute-04's GDS with the new fill: the kit's whole deck with density finds nothing outside the kit's cells (979 Pad.fR markers where bond pads meet I/O cells are not counted) | runs/fill-01 (sign-off DRC check) |
-| LVS | clean | 29 of 29 | runs/signoff-02, runs/signoff-03 |
+| output ports | met | met in every mode, rx_stall and the EXTEST outputs in the tap mode included | runs/signoff-04 (pass C2) |
+| global route | no overflow | 0 | runs/groute-08 |
+| detailed route | no violation | 0 violations, 0 antenna nets, also after the ECO stage's route of 451 nets | runs/droute-06, runs/eco-05 |
+| DRC | clean | clean on droute-04's GDS with the new fill: the kit's whole deck with density finds nothing outside the kit's cells (979 Pad.fR markers where bond pads meet I/O cells are not counted); not run on pass C2 | runs/fill-01 (sign-off DRC check) |
+| LVS | clean | 29 of 29 on pass C2 before the ECO stage; not run after it | runs/signoff-04 |
 | die | 10,500,000 to 10,530,000 um² (the frozen outline) | 3,242.6 um square, 10,514,455 um² | runs/signoff-03 |
 | utilization over the core less the keep-out | 53% | 53% after the tree | runs/resize-06 |
-| scan chains | 8, lengths within 1% | 1,320 to 1,321 flip-flops, 3 lockup latches | pass C1 (`scan_chains.txt`) |
+| scan chains | 8, lengths within 1% | 1,315 to 1,322 flip-flops (0.53%), each from an rx_clk head, 8 lockup latches | runs/place-06 |
 | scan shift through every chain | passes | passes on droute-04's final netlist | `make scan-sim`, runs/signoff-03 |
 | MBIST through the TAP on the netlist | March C- on 13 SRAMs within 50,000 cycles | 5,195 cycles on droute-04's final netlist; a stuck bit is reported at its macro and address | `make mbist-sim`, runs/signoff-03 |
 | no unknown control output after reset | none | passes on droute-04's final netlist | `make xprop`, runs/signoff-03 |
 | static IR drop per rail at the peak | at most 1.6% | 0.60% on the function workload, 0.55% on the MBIST workload | runs/signoff-03 |
-| cells | planned 31,000; size check at most 93,000 logic cells | 86,609 logic cells (RTL 42f9572) | sign-off size check |
-| mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 26 of 30, 15 of 20 | bench on RTL 42f9572 |
-| coverage | 90% of lines and branches | 98.4% of lines, 97.0% of branches | bench on RTL 42f9572 |
+| cells | planned 31,000; size check at most 93,000 logic cells | 85,953 logic cells (RTL 8081fc4) | sign-off size check |
+| mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 26 of 30, 15 of 20 | bench on RTL 8081fc4 |
+| coverage | 90% of lines and branches | 98.5% of lines, 97.1% of branches | bench on RTL 8081fc4 |
 | crossings | every crossing listed with its scheme | 16 of 16 on droute-04 (the link accept is now a synchroniser, not yet judged on a netlist) | runs/signoff-03 |
 | hand-off views | every view from the final database | built in 8 min from droute-04's database; pad list and abstract checked | runs/handoff-01 |
 | power on the dense-halftone workload | reported | 190.7 mW | runs/signoff-03 |
-| slew and capacitance | within Liberty's and the SDC's limits | 81 pins over in slew, 3 in capacitance | runs/sdc-01 |
+| slew and capacitance | within Liberty's and the SDC's limits | 2 pins over in slew (a nand3b_1 the kit has in no larger size), 2 in capacitance (lane 3's raster SRAM outputs) | runs/signoff-04 (pass C2) |
+| clock pin slew at the typical corner | at most 150 ps | 248 ps on 5 pins of lane 1's raster read registers | runs/signoff-04 (pass C2) |
+| line timing on a dense line ending in long jumps | within the header-spacing bound | 10 to 13 cycles over on every following line (listed miss) | `make listed-misses` |
 
-The figures named "bench on RTL 42f9572" come from `signoff run
+The figures named "bench on RTL 8081fc4" come from `signoff run
 signoff/goldenrod.toml --only lock,design,bench,coverage,mutants` on that
-RTL with the bench of this commit.
+RTL (runs/rtl-loops-01). Rows that name droute-04, signoff-03 or fill-01
+are from the first freeze and were not run again on pass C2.
 
 ## Using the repository
 
