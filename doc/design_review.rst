@@ -250,10 +250,12 @@ and the testbench runs that followed it.
      - serious
      - A shift-mode stage puts delay cells ahead of each chain head, and
        the shift constraints leave data pins fed from the other domain
-       without a hold check. The delay cells then break the function
+       without a hold check. The delay cells then broke the function
        modes' crossing bound on the same path by 1.12 ns (runs/groute-07),
-       which is open.
-     - shift mode of the sign-off timing, ``make scan-sim``
+       so every chain now starts on an rx_clk flop, whose scan input is no
+       crossing and needs 0 to 2 delay cells (runs/place-06).
+     - shift mode of the sign-off timing, met at every corner
+       (runs/signoff-04), ``make scan-sim``
    * - S-4
      - The ECO stage was scripted but stopped in this OpenROAD, so it was
        kept out of the chain and the last violations had no scripted fix.
