@@ -21,9 +21,9 @@ lvs (C2d's GDS)                 29 of 29     not run      not run
 
 SDC 1 is the constraints of commit 7f225ac, SDC 2 adds the tap mode's
 false path from function clocks into the EXTEST pins' TCK budget, and SDC 3
-(commit 93770c4 and later) makes function launches into the EXTEST pins
-false in the tap mode and adds the false path from tck into their function
-budgets. The third run took 17 minutes on 8 threads, LVS 3,782 s on 2.
+makes function launches into the EXTEST pins false in the tap mode and
+adds the false path from tck into their function budgets; the committed
+constraints are SDC 3 without that last false path. The third run took 17 minutes on 8 threads, LVS 3,782 s on 2.
 (1) the tck false path is counted as matching no path, see below. (2) only
 because the hold and output rows of signoff/pending now have nothing under
 them, which the check reports as a fault of the list; the rows are removed.
@@ -68,7 +68,11 @@ under EXTEST, and the function budgets are judged in func and mbist. With
 both false in the tap mode, every output path of that mode is met. The
 exceptions check counts 23 endpoints under the first false path and 0
 under the second (``-from tck -to`` the function clocks ``-through`` the
-pins), though the -7.646 ns path disappears with it. That row stays open.
+pins), though the -7.646 ns path disappears with it, and the early check
+that CI runs fails on an exception that matches no path. So the committed
+constraints keep only the first false path, and the update register's
+-7.646 ns under out_clk's budget in the tap mode stands in signoff/pending
+until a form of that exception is found that the check counts.
 
 Clock slew
 ----------

@@ -31,12 +31,11 @@ if {$extest_timed} {
   set_output_delay -clock tck -max [expr {0.5 * $tck_period}] -add_delay $extest_pins
   set_output_delay -clock tck -min 0.0 -add_delay $extest_pins
   # Function registers reach the same pins through the EXTEST multiplexer,
-  # and the update register reaches them under their function budgets. The
-  # tester samples these pins on TCK only under EXTEST, when the boundary
+  # but the tester samples them on TCK only under EXTEST, when the boundary
   # register drives them, and the function budgets are judged in the func
-  # and mbist modes. Both mixes were held to the crossing bound here, and
-  # missed by up to 47.8 ns (spi_miso) and 7.6 ns (out_data) in signoff-04,
-  # so both are false in this mode.
+  # and mbist modes. Held to the crossing bound against the TCK budget,
+  # spi_miso missed by 47.8 ns (signoff-04), so function launches into these
+  # pins are false in this mode.
   set function_clocks {}
   foreach group $clock_groups {
     foreach clock_name $group {
@@ -46,7 +45,6 @@ if {$extest_timed} {
     }
   }
   set_false_path -from [get_clocks $function_clocks] -to $extest_pins
-  set_false_path -from [get_clocks tck] -to [get_clocks $function_clocks] -through $extest_pins
 } else {
   # In the other modes EXTEST is never loaded, and the loop above would hold
   # the tck paths to these pins to the crossing bound against their function

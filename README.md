@@ -36,7 +36,7 @@ come from the first freeze (commit cabaf2a). The open items stand in
 | setup in every mode, signed off | met at the slow, typical and fast corners | -1.585 ns at the slow corner in func, mbist and tap (409 endpoints); +2.17 ns typical, +2.82 ns fast; shift met | runs/signoff-04 (pass C2) |
 | hold in every mode, signed off | met | met in every mode at every corner, worst +0.031 ns (fast) | runs/signoff-04 (pass C2) |
 | recovery and removal | met | met | runs/signoff-03 |
-| output ports | met | met in every mode, rx_stall and the EXTEST outputs in the tap mode included | runs/signoff-04 (pass C2) |
+| output ports | met | met in func, mbist and shift, rx_stall included; in the tap mode -7.646 ns from the TAP's update register under out_clk's budget, a path that is not real but whose exception the exceptions check does not count | runs/signoff-04 (pass C2) |
 | global route | no overflow | 0 | runs/groute-08 |
 | detailed route | no violation | 0 violations, 0 antenna nets, also after the ECO stage's route of 451 nets | runs/droute-06, runs/eco-05 |
 | DRC | clean | clean on droute-04's GDS with the new fill: the kit's whole deck with density finds nothing outside the kit's cells (979 Pad.fR markers where bond pads meet I/O cells are not counted); not run on pass C2 | runs/fill-01 (sign-off DRC check) |
