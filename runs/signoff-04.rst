@@ -87,3 +87,17 @@ LVS
 LVS on C2d's GDS (fill of runs/fill-01) passes, 29 of 29. The ECO stage
 changed 180 cells and 451 nets after it, and the GDS of the ECO's database
 was built but not checked by LVS or DRC.
+
+Netlist checks
+--------------
+
+The project's own netlist checks on pass C2's final netlist (after the ECO
+stage), run from the pass's checkout with ``make xprop mbist-sim
+NETLIST=build/flow/final/goldenrod_mmr.v`` and ``make scan-sim`` with the
+same netlist and the pass's chain list (7 minutes)::
+
+  XPROP PASS: 8 control outputs known in 23090 samples over 23090 ns from reset, tdo known in 175 shift cycles
+  MBIST PASS: 13 macros pass March C-, done read after 5195 core_clk cycles (limit 50000)
+  MBIST PASS: only the faulty macro 5 (lane 2 change A) fails, first failing address 347 as injected, done read after 5195 core_clk cycles
+  SCAN SHIFT PASS: 8 chains shift 1514 cycles at 40 ns
+  SCAN PASS: 8 chains shift exactly the delay expected from the list (1315 to 1322 cycles) with 8 lockup latches

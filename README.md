@@ -44,9 +44,9 @@ come from the first freeze (commit cabaf2a). The open items stand in
 | die | 10,500,000 to 10,530,000 um² (the frozen outline) | 3,242.6 um square, 10,514,455 um² | runs/signoff-03 |
 | utilization over the core less the keep-out | 53% | 53% after the tree | runs/resize-06 |
 | scan chains | 8, lengths within 1% | 1,315 to 1,322 flip-flops (0.53%), each from an rx_clk head, 8 lockup latches | runs/place-06 |
-| scan shift through every chain | passes | passes on droute-04's final netlist | `make scan-sim`, runs/signoff-03 |
-| MBIST through the TAP on the netlist | March C- on 13 SRAMs within 50,000 cycles | 5,195 cycles on droute-04's final netlist; a stuck bit is reported at its macro and address | `make mbist-sim`, runs/signoff-03 |
-| no unknown control output after reset | none | passes on droute-04's final netlist | `make xprop`, runs/signoff-03 |
+| scan shift through every chain | passes | passes on pass C2's final netlist, 8 chains from rx_clk heads with 8 lockup latches | `make scan-sim`, runs/signoff-04 |
+| MBIST through the TAP on the netlist | March C- on 13 SRAMs within 50,000 cycles | 5,195 cycles on pass C2's final netlist; a stuck bit is reported at its macro and address | `make mbist-sim`, runs/signoff-04 |
+| no unknown control output after reset | none | passes on pass C2's final netlist | `make xprop`, runs/signoff-04 |
 | static IR drop per rail at the peak | at most 1.6% | 0.60% on the function workload, 0.55% on the MBIST workload | runs/signoff-03 |
 | cells | planned 31,000; size check at most 93,000 logic cells | 85,953 logic cells (RTL 8081fc4) | sign-off size check |
 | mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 26 of 30, 15 of 20 | bench on RTL 8081fc4 |
