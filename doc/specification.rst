@@ -103,8 +103,12 @@ The band table holds, for each plane, its open band (number, lane, and whether
 its data is being dropped) and, for each lane, whether it holds an open band.
 At a band's first burst the dispatcher picks a lane that holds no open band,
 preferring the lane of the plane's previous band, and tells the merger the
-band's plane and lane. The sender keeps at most ``LANES`` bands open, so such a
-lane always exists. A lane's queue is a FIFO, so a new band may queue behind
+band's plane and lane. The pick is made in the cycle that copies the header's
+table entry, from the table and the lane resets of that cycle, so that the
+resets and the priority pick stay off the path into the lanes' records; the
+decision in the next cycle takes the picked lane only if no reset has started
+on it meanwhile, and otherwise the header is copied and picked again. The
+sender keeps at most ``LANES`` bands open, so such a lane always exists. A lane's queue is a FIFO, so a new band may queue behind
 the tail of the lane's previous band.
 
 For each lane the dispatcher keeps a four-entry record FIFO of the bands in

@@ -3,9 +3,11 @@
 // We copy the header's plane entry from the band table in the cycle after the
 // header is popped, and decide and write the table in the cycle after that.
 // Headers are handled one at a time, so only a lane clear can make the copy
-// stale, and the decision applies the clear to it. Payload words then go to
-// the lane's 128-word region through port A, and port B serves the lanes
-// round robin, one read per cycle.
+// stale, and the decision applies the clear to it. The lane for a first burst
+// is picked in the copy cycle too, and the decision takes it only if it is
+// still free; otherwise the header goes back to the copy cycle. Payload words
+// then go to the lane's 128-word region through port A, and port B serves the
+// lanes round robin, one read per cycle.
 module dispatcher #(
   parameter int LANES = 4
 ) (
@@ -83,8 +85,6 @@ module dispatcher #(
   logic        copy_dropping;
   logic [1:0]  copy_lane;
   logic [5:0]  copy_band;
-  logic        copy_previous_valid;
-  logic [1:0]  copy_previous_lane;
   logic        lanes_full;
   logic [2:0]  bands_open;
 
@@ -93,8 +93,8 @@ module dispatcher #(
   logic             has_band;
   logic [7:0]       header_errors;
   logic [LANES-1:0] lane_free;
-  logic             any_free;
   logic [1:0]       lowest_free;
+  logic [1:0]       picked_lane;
   logic [1:0]       chosen_lane;
   logic [1:0]       target_lane;
   logic             go;
@@ -206,8 +206,7 @@ module dispatcher #(
       copy_dropping <= plane_dropping[header_plane];
       copy_lane <= plane_lane[header_plane];
       copy_band <= plane_band[header_plane];
-      copy_previous_valid <= previous_valid[header_plane];
-      copy_previous_lane <= previous_lane[header_plane];
+      chosen_lane <= picked_lane;
       lanes_full <= bands_open >= 3'(LANES);
     end
   end
@@ -235,8 +234,13 @@ module dispatcher #(
   assign decide_error = (state == DECIDE) & (header_errors != 8'd0);
 
   // Lane choice
+  // The lane is picked in DECODE from the table and the clears of that cycle,
+  // so that the clears and the priority pick do not lie on the path into
+  // every lane's record enables. Between DECODE and DECIDE a lane can leave
+  // the free set only by a clear, which the decision checks: if the picked
+  // lane is no longer free, the header goes back to DECODE and is picked
+  // again, as when no lane is free.
   assign lane_free = ~lane_open & ~clear_q;
-  assign any_free = |lane_free;
 
   always_comb begin
     lowest_free = '0;
@@ -245,9 +249,9 @@ module dispatcher #(
         lowest_free = 2'(lane);
   end
 
-  assign chosen_lane = (copy_previous_valid && lane_free[copy_previous_lane]) ? copy_previous_lane : lowest_free;
+  assign picked_lane = (previous_valid[header_plane] && lane_free[previous_lane[header_plane]]) ? previous_lane[header_plane] : lowest_free;
   assign target_lane = header_first ? chosen_lane : copy_lane;
-  assign go = (state == DECIDE) & ~decide_error & (~header_first | (any_free & ~records_full[chosen_lane] & ~plane_full[header_plane]));
+  assign go = (state == DECIDE) & ~decide_error & (~header_first | (lane_free[chosen_lane] & ~records_full[chosen_lane] & ~plane_full[header_plane]));
   assign record_end = lane_end[target_lane];
 
   // Burst state

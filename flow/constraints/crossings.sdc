@@ -45,6 +45,13 @@ if {$extest_timed} {
     }
   }
   set_false_path -from [get_clocks $function_clocks] -to $extest_pins
+  # The opposite mix: the update register (tck) into the function budgets of
+  # the output port, which count from out_clk. Under EXTEST the tester
+  # samples those pins on TCK (the budget above), and out_clk times them only
+  # in func and mbist. Held to the crossing bound, out_data[13] missed by
+  # 7.65 ns (signoff-04). No register is clocked by out_clk, so the clock
+  # pair names these paths alone.
+  set_false_path -from [get_clocks tck] -to [get_clocks out_clk]
 } else {
   # In the other modes EXTEST is never loaded, and the loop above would hold
   # the tck paths to these pins to the crossing bound against their function

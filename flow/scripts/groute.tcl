@@ -18,6 +18,12 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_d
 set reports_dir $build_dir/reports
 file mkdir $reports_dir
 
+# Wall time of each step, for the run records
+set ::stage_start [clock seconds]
+proc step_time {step} {
+  puts [format "groute step %s done at %d s" $step [expr {[clock seconds] - $::stage_start}]]
+}
+
 # Layer adjustments
 # Crowded Metal2 slows detailed routing most, so the lower layers keep the
 # most room.
@@ -26,6 +32,7 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 global_route -congestion_report_file $reports_dir/groute_congestion.rpt -allow_congestion -verbose
+step_time global_route
 
 # Repair on the global routes
 # Without it the routed database missed by 6.7 ns at sign-off (signoff-01):
@@ -74,15 +81,18 @@ global_route -start_incremental
 detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
+step_time repair_design
 puts [format "after repair_design: setup WNS (slow) %.3f ns" [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]]
 set_dont_touch $kept_cells
 # The setup margin is the estimate's measured error: lane 2's worst path read
 # about -0.8 ns here and -1.41 ns at sign-off (groute-06, signoff-03).
 repair_timing -setup -setup_margin 0.8 -skip_last_gasp -skip_gate_cloning -max_iterations 600 -max_utilization 70 -verbose
+step_time repair_timing_setup
 puts "rebuffer chains: [remove_rebuffer_chains] cells removed"
 # A hold margin of 0.05 ns left lane 1's engine 0.054 ns short at the fast
 # corner after routing (signoff-03), so the margin is 0.12 ns at both corners.
 repair_timing -hold -hold_margin 0.12 -max_utilization 70
+step_time repair_timing_hold
 global_route -start_incremental
 detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/groute_congestion_repaired.rpt
@@ -95,6 +105,7 @@ repair_antennas -iterations 5 -ratio_margin 30
 detailed_placement
 check_placement -verbose
 check_antennas -report_file $reports_dir/groute_antennas.rpt
+step_time antennas
 
 write_db $build_dir/groute.odb
 

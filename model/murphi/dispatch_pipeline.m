@@ -35,6 +35,7 @@ type
     read_dropping: boolean;
     read_previous: lane_t;
     read_busy: array [lane_t] of boolean;
+    pick: lane_t;
   end;
 
   write_t: record
@@ -200,14 +201,39 @@ begin
   return 0;
 end;
 
-function any_lane_free(s: stage_t): boolean;
+-- a first burst held in select goes back to decode, which reads the busy
+-- bits again and picks again with the resets of that cycle
+procedure pick_again(var s: stage_t);
 begin
   for l: lane_t do
-    if lane_free(s, l) then
+    s.read_busy[l] := busy[l];
+  endfor;
+  s.pick := pick_lane(s);
+end;
+
+function pick_changes(): boolean;
+var t: stage_t;
+begin
+  t := select_stage;
+  pick_again(t);
+  if t.pick != select_stage.pick then
+    return true;
+  endif;
+  for l: lane_t do
+    if t.read_busy[l] != select_stage.read_busy[l] then
       return true;
     endif;
   endfor;
   return false;
+end;
+
+-- a lane is free for the pick made again
+function free_on_pick_again(): boolean;
+var t: stage_t;
+begin
+  t := select_stage;
+  pick_again(t);
+  return lane_free(t, t.pick);
 end;
 
 -- select holds its word when the word cannot go on
@@ -218,8 +244,10 @@ begin
   endif;
 
   if select_stage.kind = HEADER then
-    if select_stage.first & !any_lane_free(select_stage) then
-      assert exists l: lane_t do in_reset[l] end
+    if select_stage.first & !lane_free(select_stage, select_stage.pick) then
+      -- a reset that ended after decode frees its lane only for the pick
+      -- made again
+      assert (exists l: lane_t do in_reset[l] end) | free_on_pick_again()
         "first burst finds no free lane and no lane in reset";
       return true;
     endif;
@@ -286,6 +314,7 @@ function clock_moves(word: 0..2*PLANES): boolean;
 begin
   return write_valid
     | (select_valid & !select_holds())
+    | (select_valid & select_holds() & select_stage.kind = HEADER & select_stage.first & pick_changes())
     | (word != 0 & !select_holds());
 end;
 
@@ -352,6 +381,11 @@ ruleset word: 0..2*PLANES do
     endif;
 
     -- select stage
+    -- A first burst whose picked lane is no longer free goes back to
+    -- decode and is picked again.
+    if select_valid & holding & select_stage.kind = HEADER & select_stage.first then
+      pick_again(select_stage);
+    endif;
     if select_valid & !holding then
       alias s: select_stage do
         write_valid := true;
@@ -364,7 +398,7 @@ ruleset word: 0..2*PLANES do
           if s.first then
             assert isundefined(s.read_lane) & !s.read_dropping
               "first burst for a plane with an open band";
-            l := pick_lane(s);
+            l := s.pick;
             write_stage.lane := l;
             write_stage.drop := false;
           elsif s.read_dropping then
@@ -425,6 +459,9 @@ ruleset word: 0..2*PLANES do
         else
           read_table(select_stage, p);
         endif;
+        -- the lane for a first burst is picked here, from the busy bits
+        -- read and the resets of this cycle
+        select_stage.pick := pick_lane(select_stage);
 
         -- sender side
         if !sending[p] then
@@ -680,6 +717,14 @@ cover "lane reset with a burst header in select"
 
 cover "first burst waits for a lane in reset"
   select_valid & select_stage.kind = HEADER & select_stage.first & select_holds();
+
+cover "first burst picked a lane whose reset started after decode"
+  select_valid & select_stage.kind = HEADER & select_stage.first & select_holds()
+  & !select_stage.read_busy[select_stage.pick] & in_reset[select_stage.pick];
+
+cover "first burst picked again after a reset ended"
+  select_valid & select_stage.kind = HEADER & select_stage.first & select_holds()
+  & !(exists l: lane_t do in_reset[l] end);
 
 cover "payload waits on a full queue"
   select_valid & select_stage.kind = PAYLOAD & select_holds();
