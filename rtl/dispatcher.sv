@@ -96,6 +96,7 @@ module dispatcher #(
   logic [1:0]       lowest_free;
   logic [1:0]       picked_lane;
   logic [1:0]       chosen_lane;
+  logic             chosen_free;
   logic [1:0]       target_lane;
   logic             go;
   logic             decide_error;
@@ -207,6 +208,7 @@ module dispatcher #(
       copy_lane <= plane_lane[header_plane];
       copy_band <= plane_band[header_plane];
       chosen_lane <= picked_lane;
+      chosen_free <= lane_free[picked_lane] & ~lane_clear[picked_lane];
       lanes_full <= bands_open >= 3'(LANES);
     end
   end
@@ -237,9 +239,10 @@ module dispatcher #(
   // The lane is picked in DECODE from the table and the clears of that cycle,
   // so that the clears and the priority pick do not lie on the path into
   // every lane's record enables. Between DECODE and DECIDE a lane can leave
-  // the free set only by a clear, which the decision checks: if the picked
-  // lane is no longer free, the header goes back to DECODE and is picked
-  // again, as when no lane is free.
+  // the free set only by a clear, and clear_q in DECIDE is lane_clear in
+  // DECODE, so chosen_free says whether the pick is still free in DECIDE. A
+  // pick that was not free, or is cleared meanwhile, sends the header back
+  // to DECODE to be picked again, as when no lane is free.
   assign lane_free = ~lane_open & ~clear_q;
 
   always_comb begin
@@ -251,7 +254,7 @@ module dispatcher #(
 
   assign picked_lane = (previous_valid[header_plane] && lane_free[previous_lane[header_plane]]) ? previous_lane[header_plane] : lowest_free;
   assign target_lane = header_first ? chosen_lane : copy_lane;
-  assign go = (state == DECIDE) & ~decide_error & (~header_first | (lane_free[chosen_lane] & ~records_full[chosen_lane] & ~plane_full[header_plane]));
+  assign go = (state == DECIDE) & ~decide_error & (~header_first | (chosen_free & ~records_full[chosen_lane] & ~plane_full[header_plane]));
   assign record_end = lane_end[target_lane];
 
   // Burst state

@@ -36,6 +36,7 @@ type
     read_previous: lane_t;
     read_busy: array [lane_t] of boolean;
     pick: lane_t;
+    pick_free: boolean;
   end;
 
   write_t: record
@@ -209,6 +210,7 @@ begin
     s.read_busy[l] := busy[l];
   endfor;
   s.pick := pick_lane(s);
+  s.pick_free := lane_free(s, s.pick);
 end;
 
 function pick_changes(): boolean;
@@ -216,7 +218,7 @@ var t: stage_t;
 begin
   t := select_stage;
   pick_again(t);
-  if t.pick != select_stage.pick then
+  if t.pick != select_stage.pick | t.pick_free != select_stage.pick_free then
     return true;
   endif;
   for l: lane_t do
@@ -233,7 +235,7 @@ var t: stage_t;
 begin
   t := select_stage;
   pick_again(t);
-  return lane_free(t, t.pick);
+  return t.pick_free;
 end;
 
 -- select holds its word when the word cannot go on
@@ -244,7 +246,7 @@ begin
   endif;
 
   if select_stage.kind = HEADER then
-    if select_stage.first & !lane_free(select_stage, select_stage.pick) then
+    if select_stage.first & !(select_stage.pick_free & lane_free(select_stage, select_stage.pick)) then
       -- a reset that ended after decode frees its lane only for the pick
       -- made again
       assert (exists l: lane_t do in_reset[l] end) | free_on_pick_again()
@@ -462,6 +464,7 @@ ruleset word: 0..2*PLANES do
         -- the lane for a first burst is picked here, from the busy bits
         -- read and the resets of this cycle
         select_stage.pick := pick_lane(select_stage);
+        select_stage.pick_free := lane_free(select_stage, select_stage.pick);
 
         -- sender side
         if !sending[p] then
