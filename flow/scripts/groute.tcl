@@ -24,6 +24,61 @@ proc step_time {step} {
   puts [format "groute step %s done at %d s" $step [expr {[clock seconds] - $::stage_start}]]
 }
 
+# The clock tree stays where the tree stage put it. Legalizing around the
+# repair's buffers moved tree buffers, and one lane 3 leaf net grew from
+# 269 to 477 fF: that leaf's registers came 0.8 ns late at the fast corner,
+# which the hold repair then paid for on lane 3's data paths.
+set tree_cells 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isBlock] || [string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    $inst setPlacementStatus FIRM
+    incr tree_cells
+  }
+}
+if {$tree_cells < 100} {
+  error "only $tree_cells clock tree cells found to hold in place"
+}
+puts "clock tree cells held in place: $tree_cells"
+
+# Raster read data
+# Each B_DOUT pin of a raster SRAM drives one register, up to 300 um away,
+# and two such wires reached 74 fF once extracted, against the macro's
+# 64 fF (signoff-04). A buffer at every pin whose load lies more than 100 um
+# away takes the wire.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match *_256x32_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![string match B_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far 0
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      set location [[$load getInst] getLocation]
+      set far [expr {max($far, abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y))}]
+    }
+    if {$far <= 100 * $dbu} continue
+    # insert_buffer stops with signal 11 when it has to make the names itself
+    incr macro_buffers
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 \
+      -buffer_name raster_dout_buf_$macro_buffers -net_name raster_dout_$macro_buffers \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
+puts "raster read data buffers: $macro_buffers"
+detailed_placement -max_displacement {1500 300}
+step_time raster_buffers
+
 # Layer adjustments
 # Crowded Metal2 slows detailed routing most, so the lower layers keep the
 # most room.
@@ -48,27 +103,6 @@ step_time global_route
 # repair; repair_design must see them free, since a fixed load stops it
 # (RSZ-3006), as in the resize stage.
 set kept_cells [get_cells {u_core.u_divider.u_buf u_core.g_scan_out*}]
-
-# The clock tree stays where the tree stage put it. Legalizing around the
-# repair's buffers moved tree buffers, and one lane 3 leaf net grew from
-# 269 to 477 fF: that leaf's registers came 0.8 ns late at the fast corner,
-# which the hold repair then paid for on lane 3's data paths.
-set tree_cells 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set inst [$driver getInst]
-  if {[[$inst getMaster] isBlock] || [string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
-  if {[$inst getPlacementStatus] ne "FIRM"} {
-    $inst setPlacementStatus FIRM
-    incr tree_cells
-  }
-}
-if {$tree_cells < 100} {
-  error "only $tree_cells clock tree cells found to hold in place"
-}
-puts "clock tree cells held in place: $tree_cells"
 
 estimate_parasitics -global_routing
 # No net runs longer than 600 um unbuffered. Lane 2's worst routed path hung
