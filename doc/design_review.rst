@@ -10,7 +10,10 @@ plan, R2 rows from a second review of the plan, and P rows from the
 project's own work since. E rows come from a review of the lane engine's
 new loop structure against the specification by a reviewer who saw only
 the specification and the change, and S rows from the first whole sign-off
-and the testbench runs that followed it.
+and the testbench runs that followed it. D rows come from the same kind of
+review of the dispatcher's lane pick, which moved from the decision cycle to
+the copy cycle to take the lane clears off the path into the lane records
+(runs/rtl-dispatch-01).
 
 .. list-table::
    :header-rows: 1
@@ -276,3 +279,25 @@ and the testbench runs that followed it.
      - None yet. On such lines the expander's fill queue, not the engine,
        sets the line time.
      - ``make listed-misses`` on case ``dense_jumps`` (open)
+   * - D-1
+     - No lane is free in the copy cycle, so the pick falls back to lane 0.
+       Lanes 0 and 2 were reset together and the plane's previous band was
+       in lane 2. When both resets end at the edge into the decision cycle,
+       the header takes lane 0, which no pick chose, instead of going back
+       to the copy cycle and taking lane 2.
+     - minor
+     - The copy cycle registers whether its pick is free and stays free
+       (``chosen_free``), and the decision takes only such a pick. The
+       pipeline model keeps the same flag and covers a pick made again
+       after a reset ended.
+     - ``resets`` (lane pick after lane resets, which fails on the first
+       version of the change); ``make model``
+   * - D-2
+     - The decision still read the lane clears through the picked lane's
+       free bit, so the clears stayed on the path into every lane's record
+       enables, against what the change set out to do.
+     - minor
+     - ``chosen_free`` is made in the copy cycle from ``lane_clear``, which
+       equals the registered clear in the decision cycle, so the decision
+       reads no clear at all.
+     - placement timing of the change (runs/rtl-dispatch-01)

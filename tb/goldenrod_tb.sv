@@ -1993,6 +1993,129 @@ module goldenrod_tb;
       after_rst_n("after rst_n");
       good_case_after($sformatf("after rst_n released %0.1f ns after rx_clk", offsets[i]));
     end
+
+    $display("%0t ns: first burst waiting for two lane resets that end together", $time);
+    test_reset_pick();
+  endtask
+
+  // Lane pick as two lane resets end together
+  // C0, M0, Y0 and K0 open in lanes 0 to 3, and M0 and K0 stay open to the
+  // end. Each step waits until Y's previous band has finished, resets lanes 0
+  // and 2 with one write and sends Y's next first burst while both are in
+  // reset. The burst waits until both resets end on the same edge and must
+  // then take lane 2, which held Y's previous band, and not the lower lane 0.
+  // The bursts follow link rule 2 as the reference model's sender orders
+  // them, which holds while Y has sent fewer lines than the 9 of M0 and of K0.
+  localparam int PICK_STEPS = 8;
+
+  task automatic test_reset_pick();
+    logic [15:0] tags[4];
+    logic [15:0] expected_tags[4];
+    logic [15:0] lines_start;
+    logic [15:0] bands_start;
+    int opened;
+    int step_start[PICK_STEPS + 2];
+    int header_end[PICK_STEPS + 1];
+    int lane;
+    int previous = 2;
+    realtime limit;
+
+    link_words.delete();
+    expect_words.delete();
+    expect_band_error = 32'h0;
+    push_band_burst(2'd0, 6'd0, 1, 0, 1);
+    push_band_burst(2'd1, 6'd0, 9, 0, 2);
+    push_band_burst(2'd2, 6'd0, 1, 0, 1);
+    push_band_burst(2'd3, 6'd0, 9, 0, 2);
+    opened = link_words.size();
+    push_band_burst(2'd0, 6'd0, 1, 1, 1);
+    push_band_burst(2'd2, 6'd0, 1, 1, 1);
+    for (int number = 1; number <= PICK_STEPS; number++) begin
+      step_start[number] = link_words.size();
+      push_band_burst(2'd2, 6'(number), 1, 0, 1);
+      header_end[number] = link_words.size();
+      push_band_burst(2'd2, 6'(number), 1, 1, 1);
+    end
+    step_start[PICK_STEPS + 1] = link_words.size();
+    push_band_burst(2'd3, 6'd0, 9, 2, 1);
+    push_band_burst(2'd1, 6'd0, 9, 2, 1);
+    case_counts = '{link_words.size(), expect_words.size(), expect_words.size() / LINE_WORDS, 0};
+    case_bands = count_bands();
+
+    // A link reset empties the band table, so no plane has a previous lane
+    link_reset();
+    spi_read(REG_LINES_OUT, lines_start);
+    spi_read(REG_BANDS_DONE, bands_start);
+    arm_expect();
+    receiver_start(1'b0);
+    link_enable();
+
+    // Lowest free lane for each plane
+    send_link(0, opened);
+    expected_tags = '{16'h0100, 16'h0140, 16'h0180, 16'h01C0};
+    for (int n = 0; n < 4; n++)
+      spi_expect(REG_LANE_TAG + 7'(n), expected_tags[n], "LANE_TAG with C0 to K0 open");
+    send_link(opened, step_start[1]);
+
+    for (int step = 0; step < PICK_STEPS; step++) begin
+      int number = step + 1;
+
+      // A lane reset waits for a line that the lane is sending, so Y's
+      // previous band and C0 must have finished before the write.
+      limit = $realtime + decode_budget_ns(4);
+      while ((lines_received[0] < 1 || lines_received[2] < number) && $realtime < limit)
+        #(100.0);
+      spi_expect(REG_BANDS_DONE, bands_start + 16'(number + 1), "BANDS_DONE before the lane resets");
+
+      // The write lands a fixed number of core_clk cycles after its frame
+      // starts, and Y's header reaches the dispatcher a fixed time after
+      // set_rx_phase. Starting the frame one cycle later in each step moves
+      // the end of the resets through both cycles of the dispatcher's retry,
+      // while the header still arrives inside the 16-cycle pulse.
+      @(posedge core_clk);
+      fork
+        begin
+          repeat (step)
+            @(posedge core_clk);
+          spi_write(REG_RESET, 16'h000A);
+        end
+        begin
+          #(100.0 + 23 * 2 * SPI_PHASE + 8 * core_period);
+          set_rx_phase(0.37);
+          send_link(step_start[number], header_end[number]);
+        end
+      join
+
+      // After a wrong pick the next step expects the lane that Y's band took
+      expected_tags = '{16'h0000, 16'h0140, 16'h0000, 16'h01C0};
+      expected_tags[previous] = 16'h0180 | 16'(number);
+      lane = -1;
+      for (int n = 0; n < 4; n++) begin
+        spi_read(REG_LANE_TAG + 7'(n), tags[n]);
+        if (tags[n] === expected_tags[previous])
+          lane = n;
+      end
+      $display("%0t ns: lanes 0 and 2 reset at offset %0d, Y%0d in lane %0d", $time, step, number, lane);
+      if (lane != previous)
+        fail($sformatf("lanes 0 and 2 reset at offset %0d: Y%0d took %s, expected lane %0d, which held Y%0d", step,
+                       number, lane < 0 ? "no lane" : $sformatf("lane %0d", lane), previous, number - 1));
+      else
+        for (int n = 0; n < 4; n++)
+          if (tags[n] !== expected_tags[n])
+            fail($sformatf("lanes 0 and 2 reset at offset %0d: LANE_TAG %0d reads %04h, expected %04h", step, n,
+                           tags[n], expected_tags[n]));
+      if (lane >= 0)
+        previous = lane;
+      send_link(header_end[number], step_start[number + 1]);
+    end
+
+    send_link(step_start[PICK_STEPS + 1], link_words.size());
+    wait_lines(decode_budget_ns(case_counts[2]), "lane pick after two lane resets");
+    wait_quiet(2000.0);
+    spi_expect(REG_LINK_ERROR, 16'h0000, "LINK_ERROR after the lane pick steps");
+    spi_expect(REG_LINES_OUT, lines_start + 16'(case_counts[2]), "LINES_OUT after the lane pick steps");
+    spi_expect(REG_BANDS_DONE, bands_start + 16'(case_bands), "BANDS_DONE after the lane pick steps");
+    spi_expect_masked(REG_STATUS, 16'h0FFF, 16'h0001, "STATUS after the lane pick steps");
   endtask
 
   // Lane of every burst's band under the assignment rule
