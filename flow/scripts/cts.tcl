@@ -83,6 +83,11 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -balance_levels -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# The tree's buffers are legalized before the branches are measured. With
+# one legalization after the balance chains, cells moved up to 225 um and
+# lane 1's branch came 0.67 ns late (RTL 99549fc).
+detailed_placement
 estimate_parasitics -placement
 write_db $build_dir/cts_tree.odb
 
