@@ -67,8 +67,9 @@ area at 53% utilization (see Die outline).
 The chip synthesized whole comes to more than the units' sum. At the first
 RTL freeze it had 82,491 logic cells (sign-off size check, buffers and ties
 aside, runs/signoff-03), with the engine's flags computed a cycle ahead
-86,609, and with the expander's staged writes and the aligner's new pick
-85,953 (the same check on the current RTL). The flow synthesizes the chip
+86,609, with the expander's staged writes and the aligner's new pick
+85,953, and with the dispatcher's lane pick in the copy cycle 86,018 (the
+same check on the current RTL, pass E). The flow synthesizes the chip
 flat with ABC's script for the 8.47 ns period, which duplicates logic on
 the long cones that the units' own runs did not time, and every flop that
 has no reset in the RTL takes a tie cell. The size check allows 1.5 times
@@ -81,7 +82,8 @@ required (plan)        31,000
 units, measured        about 55,000
 chip, first freeze     82,491
 chip, engine flags     86,609
-chip, current RTL      85,953
+chip, expander staged  85,953
+chip, current RTL      86,018
 size check ceiling     93,000
 =====================  ==========
 
@@ -489,11 +491,14 @@ review finding or a failing test, and the freeze is then declared again.
 The RTL was frozen at commit 42f9572, which registers the engine's pop and
 stall decisions a cycle ahead (the worst path, a0 into head_valid, held
 -2.07 ns placed and -1.41 ns routed) and the link accept ahead of its
-synchronizer (review P-2). It is frozen again at commit 8081fc4, whose
+synchronizer (review P-2). It was frozen again at commit 8081fc4, whose
 expander stages its word writes and descriptor pushes and whose aligner
 takes its no-code pick from the decoder (the expander held the worst routed
 core_clk path at -1.13 ns, and the aligner's window loop -0.84 ns placed;
-runs/rtl-loops-01).
+runs/rtl-loops-01). It is frozen at commit 99549fc, whose dispatcher picks
+a first burst's lane in the copy cycle (390 of the 409 endpoints that
+missed setup at sign-off ran from the lane clears through the pick into the
+lane records; runs/rtl-dispatch-01).
 
 Floorplan
 ---------
