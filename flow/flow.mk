@@ -62,10 +62,11 @@ $(FLOW_BUILD)/shift_hold.odb: $(FLOW_BUILD)/cts.odb flow/scripts/shift_hold.tcl 
 $(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/shift_hold.odb flow/scripts/groute.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/corner_rc.tcl flow/scripts/flow_exceptions.tcl $(FLOW_CONSTRAINTS)
 	$(OPENROAD_RUN) flow/scripts/groute.tcl 2>&1 | tee $(FLOW_BUILD)/logs/groute.log; exit $${PIPESTATUS[0]}
 
-# Detailed routing runs on 8 threads, so that a sign-off run of 8 cores fits
-# beside it, and its result repeats only at that count.
+# Detailed routing and the ECO stage run on 12 threads, since nothing else
+# runs beside them in the closing run. Their results repeat only at that
+# count.
 $(FLOW_BUILD)/droute.odb: $(FLOW_BUILD)/groute.odb flow/scripts/droute.tcl flow/scripts/extract.tcl flow/scripts/flow_exceptions.tcl $(FLOW_CONSTRAINTS)
-	openroad -exit -no_init -threads 8 flow/scripts/droute.tcl 2>&1 | tee $(FLOW_BUILD)/logs/droute.log; exit $${PIPESTATUS[0]}
+	openroad -exit -no_init -threads 12 flow/scripts/droute.tcl 2>&1 | tee $(FLOW_BUILD)/logs/droute.log; exit $${PIPESTATUS[0]}
 
 # ECO on the routed database: repair on the route stage's extraction, then
 # an incremental route of the changed nets alone (runs/eco-04). A result
@@ -73,7 +74,7 @@ $(FLOW_BUILD)/droute.odb: $(FLOW_BUILD)/groute.odb flow/scripts/droute.tcl flow/
 # through to the final stage.
 FLOW_ECO_SCRIPTS := flow/scripts/extract.tcl flow/scripts/corner_rc.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/flow_exceptions.tcl flow/scripts/eco_edits.tcl
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/droute.odb flow/scripts/eco.tcl $(FLOW_ECO_SCRIPTS) $(FLOW_CONSTRAINTS)
-	openroad -exit -no_init -threads 8 flow/scripts/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco.log; exit $${PIPESTATUS[0]}
+	openroad -exit -no_init -threads 12 flow/scripts/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco.log; exit $${PIPESTATUS[0]}
 
 $(FLOW_BUILD)/final/goldenrod_mmr.odb: $(FLOW_BUILD)/eco.odb flow/scripts/final.tcl
 	$(OPENROAD_RUN) flow/scripts/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/final.log; exit $${PIPESTATUS[0]}
