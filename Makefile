@@ -54,10 +54,11 @@ ci: rtl-check bench listed-misses place check-floorplan early
 # MBIST drop variant and the netlist checks on the final netlist. Every step
 # runs, and the target fails if one of them failed.
 FINAL_NETLIST := build/flow/final/goldenrod_mmr.v
+SIGNOFF_CORES ?= 14
 signoff: final
 	status=0; \
-	signoff run $(CONFIG) || status=1; \
-	signoff run $(CONFIG) -D variant=-mbist -D workload=test=mbist,case=short -D power_mode=mbist \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) -D variant=-mbist -D workload=test=mbist,case=short -D power_mode=mbist \
 	  --only power,ir --out build/signoff/goldenrod-mbist || status=1; \
 	$(MAKE) xprop mbist-sim NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_NETLIST) CHAINS=build/flow/scan_chains.txt || status=1; \
