@@ -47,3 +47,4 @@ eco-05,ECO on droute-06 (extracted; 180 cells; 451 nets routed),-1.585,-452.2,0.
 signoff-04,sign-off timing of pass C2 after the ECO stage (LVS on the database before it),-1.585,-431.6,0.031,0,not run,3464500
 ci-05,placement (CI; RTL 8081fc4),not run,not run,not run,not run,not run,3256288
 ci-06,placement (CI; RTL 99549fc),not run,not run,not run,not run,not run,not run
+signoff-05,DRC and LVS of pass C2's final GDS (after the ECO stage),not run,not run,not run,not run,0,3464500

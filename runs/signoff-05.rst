@@ -1,0 +1,36 @@
+signoff-05: DRC and LVS on pass C2's final GDS
+==============================================
+
+The GDS of pass C2 after the ECO stage (RTL 42f9572, flow of commit
+7f225ac, the database of eco-05 with seal ring and the polygon fill of
+fill.py) judged by the sign-off's decks, each check in a run of its own with
+its own output folder, from a checkout of commit d5e6949 (the constraints do
+not enter these checks)::
+
+  signoff run signoff/goldenrod.toml --only drc --out .../so_drcC2e
+  PASS  drc          3 of 3 items passed, 8532 s
+  signoff run signoff/goldenrod.toml --only lvs --out .../so_lvsC2e
+  PASS  lvs          29 of 29 items passed, 3587 s
+
+=====================================  ==========================================
+item                                   result
+=====================================  ==========================================
+gds/wires, gds/cells                   0 database shapes missing, 0 cells differ
+deck (863 KLayout rules and density)   0 markers
+not counted                            979 Pad.fR markers inside the kit's pads
+                                       (bond pad against its I/O cell)
+lvs                                    29 of 29 (opens, shorts, ports, devices)
+=====================================  ==========================================
+
+The deck ran the kit's main rules, the extra rules in six parts, the
+front-end, well and back-end parts and the density rules, four parts at a
+time on the default core count; the extra rules' first part alone took
+about 2 h 40 min. Every lyrdb report but the back-end one is empty, and
+the back-end one holds only the 979 pad markers.
+
+This closes the DRC class of the first full pass (the polygon fill's
+M2Fil.a1 and M2Fil.b markers): the fill of fill.py passes the kit's whole
+deck with density on the chip's final GDS. LVS now also holds after the
+ECO stage, whose 180 cells and 451 nets it had not judged (signoff-04).
+Pass E (RTL 99549fc) uses the same fill and GDS scripts; its GDS was not
+judged by either deck in this session.
