@@ -1,5 +1,5 @@
-signoff-05: DRC and LVS on pass C2's final GDS
-==============================================
+signoff-05: DRC, LVS, power and drop on pass C2's final layout
+==============================================================
 
 The GDS of pass C2 after the ECO stage (RTL 42f9572, flow of commit
 7f225ac, the database of eco-05 with seal ring and the polygon fill of
@@ -34,3 +34,26 @@ deck with density on the chip's final GDS. LVS now also holds after the
 ECO stage, whose 180 cells and 451 nets it had not judged (signoff-04).
 Pass E (RTL 99549fc) uses the same fill and GDS scripts; its GDS was not
 judged by either deck in this session.
+
+Power and drop
+--------------
+
+``signoff run signoff/goldenrod.toml --only power,ir -j 4`` on the same
+final database (523 s and 1,016 s), on the dense-halftone workload in the
+func mode at the typical corner::
+
+  PASS  power        5 of 5 items passed, 523 s
+  PASS  ir           2 of 2 items passed, 1016 s
+
+=====================================  ==========================================
+figure                                 pass C2 (droute-04 in brackets)
+=====================================  ==========================================
+total power                            169.3 mW (190.7 mW)
+clock network                          56.5 mW
+pads                                   52.4 mW
+static drop, VDD                       0.57%, 6.8 mV (0.60%)
+static drop, VSS                       0.46%, 5.6 mV
+=====================================  ==========================================
+
+The activity comes from a run without cell delays, so glitch power is left
+out, as the check notes. The MBIST workload was not run on this pass.
