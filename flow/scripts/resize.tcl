@@ -36,7 +36,12 @@ rename ::strict_get_cells ::get_cells
 
 unset_dont_touch $kept_cells
 set_dont_use {sg13g2_buf_1}
-repair_design
+# Long wires are buffered here on the placement's estimate, with the same
+# length and margins as at global route, where repair_design took 66 minutes
+# for 1,500 buffers on the routes' estimate. Done here it leaves 861 to do
+# there, in 38 minutes, and the worst slack after the global route's repair
+# comes out 0.63 ns better (pass F against pass E).
+repair_design -max_wire_length 600 -slew_margin 25 -cap_margin 25
 
 # Repair
 # The decoder paths miss by far more than sizing can recover, and the
