@@ -48,3 +48,5 @@ signoff-04,sign-off timing of pass C2 after the ECO stage (LVS on the database b
 ci-05,placement (CI; RTL 8081fc4),not run,not run,not run,not run,not run,3256288
 ci-06,placement (CI; RTL 99549fc),not run,not run,not run,not run,not run,not run
 signoff-05,DRC and LVS of pass C2's final GDS (after the ECO stage),not run,not run,not run,not run,0,3464500
+groute-09,global route (pass E: RTL 99549fc; stopped in hold repair),-2.673,-132.7,not run,0,not run,not run
+groute-10,global route (pass F: long wires repaired at resize),-2.078,-242.9,-0.313,0,not run,3488214
