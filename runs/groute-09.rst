@@ -1,5 +1,5 @@
-groute-09: passes E and F of the frozen RTL 99549fc at global route
-=====================================================================
+groute-09 and groute-10: passes E and F of the frozen RTL 99549fc at global route
+===================================================================================
 
 Pass E is RTL 99549fc with the flow of commit 66005a5: the raster SRAM read
 buffers at global route, the tree legalized before its branch balance, and
