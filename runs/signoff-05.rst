@@ -57,3 +57,21 @@ static drop, VSS                       0.46%, 5.6 mV
 
 The activity comes from a run without cell delays, so glitch power is left
 out, as the check notes. The MBIST workload was not run on this pass.
+
+Timing with the current constraints
+-----------------------------------
+
+``signoff run signoff/goldenrod.toml --only timing -j 8`` on the same final
+database with the constraints of commit aa49ab6, which add the tap mode's
+false path from tck to out_clk (19 minutes). Exceptions pass 3 of 3, so the
+sign-off counts the new clock-pair exception as matching real paths, as the
+early check on the placed RTL 99549fc did (runs/ci-06)::
+
+  fail output_setup/tap/slow_1p08V_125C: -2.1019 ns (at least 0), u_core.u_tap.bsr_extest$_DFFE_PN0P_/Q to rx_stall; 1 of 40 endpoints miss
+
+The tap mode's output misses fell from 22 endpoints (-7.646 ns, out_data
+under out_clk) to one: the update register into rx_stall's function budget,
+which counts from rx_clk. A false path from tck through the rx_stall pad's
+input pin to rx_clk was tried next; the early check failed it as matching
+no path (``1 of 20 exceptions match no path in any mode``), so it was not
+committed. Setup, slew, capacitance and clock slew read as in signoff-04.
