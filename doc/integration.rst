@@ -10,9 +10,11 @@ integration, package, board and test teams need. The pins and registers
 themselves are defined in the interface document, and the design in the
 specification.
 
-The figures below come from the database of run droute-04 and its sign-off
-(runs/signoff-03), unless another run is named. They will change with the
-next routed database.
+The figures below come from the final database of pass C2 (RTL 42f9572)
+and its sign-off in parts (runs/signoff-04, runs/signoff-05), or from the
+database of run droute-04 and its sign-off (runs/signoff-03) where that run
+is named. The frozen RTL (99549fc) has reached global routing only, so they
+will change with its routed database.
 
 Pads
 ----
@@ -172,22 +174,23 @@ Power and IR drop
 -----------------
 
 The static drop is held to 2% per rail at 1.25 times the peak workload,
-which is 1.6% at the peak itself. Both figures come from the sign-off
-command's power and IR checks on the database of droute-04.
+which is 1.6% at the peak itself. The figures come from the sign-off
+command's power and IR checks.
 
 ======================================  ==========  ==========  ==========  ====================
 workload                                power       drop VDD    drop VSS    run
 ======================================  ==========  ==========  ==========  ====================
-dense halftone on all lanes, output     190.7 mW    0.60%       0.54%       runs/signoff-03
-streaming (the peak)                                (7.20 mV)
-MBIST, all 13 SRAMs every cycle         115.9 mW    0.55%       not         runs/signoff-03
-                                                    (6.59 mV)   reported
+dense halftone on all lanes, output     169.3 mW    0.57%       0.46%       runs/signoff-05
+streaming (the peak), pass C2                       (6.83 mV)   (5.57 mV)
+the same, droute-04                     190.7 mW    0.60%       0.54%       runs/signoff-03
+                                                    (7.20 mV)
+MBIST, all 13 SRAMs every cycle,        115.9 mW    0.55%       not         runs/signoff-03
+droute-04                                           (6.59 mV)   reported
 ======================================  ==========  ==========  ==========  ====================
 
-The first routed database (runs/signoff-02) gave 190.7 mW and 0.60% on both
-rails as well. The chip is flat, so the whole 1.6% is its own. A package or
-board that adds drop ahead of the pads must take its share from the margin
-between 0.60% and 1.6%.
+The chip is flat, so the whole 1.6% is its own. A package or board that
+adds drop ahead of the pads must take its share from the margin between
+0.60% and 1.6%.
 
 Scan test
 ---------
@@ -206,31 +209,32 @@ The scan test shifts eight chains through the link pads. Chain n enters on
    constraints.
 
 The chains come from the flow's chain list (``scan_chains.txt`` in the
-hand-off) and were measured by ``make scan-sim`` on the final netlist of
-droute-04:
+hand-off). Every chain starts on an rx_clk flop and passes once into
+core_clk through a lockup latch. ``make scan-sim`` on the final netlist of
+pass C2 measured (runs/signoff-04):
 
-=====  ============  =============  =====  ===============  ============  =================================
-chain  scan in       scan out       flops  of them rx_clk   shift delay   lockup latch
-=====  ============  =============  =====  ===============  ============  =================================
-0      rx_data[0]    rx_data[8]     1,319  0                1,319         none
-1      rx_data[1]    rx_data[9]     1,319  0                1,319         none
-2      rx_data[2]    rx_data[10]    1,319  46               1,319         scan_lockup_2, core_clk to rx_clk
-3      rx_data[3]    rx_data[11]    1,319  1                1,319         scan_lockup_3, core_clk to rx_clk
-4      rx_data[4]    rx_data[12]    1,320  0                1,319         none
-5      rx_data[5]    rx_data[13]    1,319  0                1,319         none
-6      rx_data[6]    rx_data[14]    1,320  61               1,320         scan_lockup_6, core_clk to rx_clk
-7      rx_data[7]    rx_data[15]    1,319  456              1,319         scan_lockup_7, core_clk to rx_clk
-=====  ============  =============  =====  ===============  ============  =================================
+=====  ============  ==========  =============  ===========  ============
+chain  scan in       flops       lockup latch   falling      shift delay
+=====  ============  ==========  =============  ===========  ============
+0      rx_data[0]    1,321       1              0            1,321
+1      rx_data[1]    1,322       1              0            1,322
+2      rx_data[2]    1,320       1              0            1,320
+3      rx_data[3]    1,321       1              0            1,321
+4      rx_data[4]    1,322       1              1            1,321
+5      rx_data[5]    1,321       1              0            1,321
+6      rx_data[6]    1,315       1              0            1,315
+7      rx_data[7]    1,321       1              0            1,321
+=====  ============  ==========  =============  ===========  ============
 
 Chain 4 holds the falling-edge register that makes ``out_clk``, so it shifts
-in one cycle less than its length. The simulation shifts 1,512 cycles of
+in one cycle less than its length. The simulation shifts 1,514 cycles of
 0011 0101 followed by a random tail into every chain, drives the scan inputs
 10 ns after each rising edge and finds every chain's pattern at exactly its
 expected delay. No capture patterns (ATPG) have been made.
 
-Static timing does not meet hold on the scan inputs yet (see Open items).
-Until it does, the tester should change the scan inputs well after the
-rising edge, as the simulation does.
+Hold in shift is met at every corner in the sign-off timing of the shift
+mode (pass C2, runs/signoff-04), with the scan inputs changed at any time
+after the rising edge within their budget.
 
 MBIST
 -----
@@ -265,7 +269,7 @@ macro    SRAM                                words
 =======  ==================================  ==========
 
 A 256-word macro's first failing address has a 0 in bit 8. ``make
-mbist-sim`` on the final netlist of droute-04 read ``done`` after 5,195
+mbist-sim`` on the final netlist of pass C2 read ``done`` after 5,195
 ``core_clk`` cycles with every macro passing, and with macro 5 stuck at 1 in
 bit 37 of address 347 it reported macro 5 alone, at address 347.
 
@@ -324,24 +328,24 @@ The chip is not signed off. These items stand in ``signoff/pending`` with
 their figures.
 
 ===========================  ====================================================================
-item                         figure (droute-04, runs/signoff-03)
+item                         figure (pass C2, runs/signoff-04 and runs/signoff-05)
 ===========================  ====================================================================
-setup, function modes        -1.41 ns at the slow corner in func, mbist and tap (84 endpoints,
-                             lane 2's engine); met at the typical and fast corners
-setup, shift                 -13.30 ns at the boundary register from ``rx_data``, where the
-                             shift input budget and the bound on every crossing conflict
-hold                         -0.054 ns at the fast corner and -0.021 ns at the slow one (lane
-                             1's engine into its change SRAM); -3.41 ns in shift at the scan
-                             inputs
-``rx_stall`` output          -0.45 ns against its 3.0 ns budget
-slew and capacitance         81 pins over in slew at the slow corner, 7 at the fast one; the
-                             link pads' board pins at 10.29 pF against their tables' 10 pF
-DRC                          density deck clean; the fill-shape deck reports fill pieces under
-                             1.0 um wide and closer than allowed (2,593 markers), and the
-                             check had not finished
-top routing layer            the 55 signal pads' pins are on TopMetal2, where the bond wires
-                             land; no signal wire is routed above Metal5
+setup, function modes        -1.585 ns at the slow corner in func, mbist and tap (409
+                             endpoints, the dispatcher's lane pick, changed in RTL 99549fc);
+                             met at the typical and fast corners. On RTL 99549fc at global
+                             route: -2.078 ns, the lane clock gates' enables and one lane 3
+                             clock net (runs/groute-09)
+tap mode output              -2.102 ns, the TAP's update register into ``rx_stall``'s rx_clk
+                             budget, a path that the tester never samples
+slew and capacitance         2 pins over in slew and 2 in load at the slow corner (a
+                             dispatcher gate and lane 3's raster SRAM outputs)
+clock pin slew               248 ps against 150 ps at the typical corner on 5 registers of lane
+                             1's raster read data
+line timing                  a dense line ending in three long jumps delays the next line's
+                             header by 10 to 13 cycles over its bound (listed miss)
 ===========================  ====================================================================
 
-LVS passes on the current GDS (29 of 29), and both netlist simulations pass on
-its final netlist.
+Hold, shift timing, ``rx_stall`` in the function modes, DRC (the kit's whole
+deck with density), LVS (29 of 29), power and drop pass on pass C2's final
+layout, and the scan and MBIST netlist simulations pass on its final
+netlist.
