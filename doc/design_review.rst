@@ -279,6 +279,17 @@ the copy cycle to take the lane clears off the path into the lane records
      - None yet. On such lines the expander's fill queue, not the engine,
        sets the line time.
      - ``make listed-misses`` on case ``dense_jumps`` (open)
+   * - S-6
+     - The expander's staging registers, added with the staged writes, stand
+       at the raster SRAM's pins and feed the lane clock gate's enable. The
+       gate's clock arrives about 2.6 ns before the lane's registers, so
+       the path from line_staged to lane 3's gate missed by 2.25 ns placed,
+       where pass C2's RTL met by 0.52 ns.
+     - moderate
+     - A registered clock request covers the staging registers, since each
+       is loaded only from state that requested the clock the cycle before.
+       The change passes the bench and mutants but is not placed yet.
+     - open: placement of the change (runs/groute-09)
    * - D-1
      - No lane is free in the copy cycle, so the pick falls back to lane 0.
        Lanes 0 and 2 were reset together and the plane's previous band was
