@@ -50,3 +50,4 @@ ci-06,placement (CI; RTL 99549fc),not run,not run,not run,not run,not run,not ru
 signoff-05,DRC and LVS of pass C2's final GDS (after the ECO stage),not run,not run,not run,not run,0,3464500
 groute-09,global route (pass E: RTL 99549fc; stopped in hold repair),-2.673,-132.7,not run,0,not run,not run
 groute-10,global route (pass F: long wires repaired at resize),-2.078,-242.9,-0.313,0,not run,3488214
+droute-07,detailed route of groute-10 (pass F; extracted),-2.447,-82.8,-0.122,0,0,3488366
