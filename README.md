@@ -17,7 +17,7 @@ The chip is not signed off, and no run of `make signoff` has been made at
 one commit yet. The RTL is frozen at commit 99549fc, whose dispatcher picks
 a first burst's lane a cycle before its decision (runs/rtl-dispatch-01).
 That RTL has passed the bench, coverage, mutants and the size check, and
-reached global routing as passes E and F (runs/groute-09). The routed and
+was placed as passes E and F (runs/groute-09), and pass F was routed and repaired by the ECO stage (runs/droute-07, runs/eco-06) but not yet signed off. The routed and
 signed-off figures below come from pass C2, the RTL before two freezes
 (42f9572): routed, repaired by the ECO stage and judged by the sign-off in
 parts, timing in signoff-04 and again with the current constraints, and
@@ -32,7 +32,7 @@ the first freeze (commit cabaf2a). The open items stand in
 | press throughput, dense halftone, four planes | at least 50,000 lines/s | 51,607 lines/s | bench on RTL 99549fc |
 | press throughput, plane C at 1 bit per change and M, Y, K at 3 | at least 50,000 lines/s | 54,763 lines/s | bench on RTL 99549fc |
 | setup at the slow corner, placed, ideal clocks | worst slack no worse than -0.42 ns (5% of the period) | RTL 99549fc: -1.55 ns (pass F), -0.97 ns in the engine's flag path and no dispatcher endpoint on pass E, 44 failing endpoints against 480 on pass C2 | runs/rtl-dispatch-01, runs/groute-09 |
-| setup at the slow corner, routed (flow's extraction) | met | -1.60 ns before the ECO stage, -1.585 ns after it (the dispatcher's record path); scan inputs met; 0 router violations, 0 antenna nets | runs/droute-06, runs/eco-05 |
+| setup at the slow corner, routed (flow's extraction) | met | pass F (RTL 99549fc): -2.447 ns before the ECO stage and -1.962 ns after it (TNS -33.1 ns against pass C2's -452 ns), lane 3's expander behind one late leaf clock; 0 router violations, 0 antenna nets. Pass C2: -1.585 ns after the ECO stage | runs/droute-07, runs/eco-06, runs/eco-05 |
 | setup at the slow corner, global route (estimate) | met after routing | pass F (RTL 99549fc): -2.078 ns, lane 3's clock gate and the registers of one lane 3 leaf whose parent clock net reads 1.1 to 1.6 ns late; no overflow. Pass C2: -1.30 ns | runs/groute-09, runs/groute-08 |
 | setup in every mode, signed off | met at the slow, typical and fast corners | -1.585 ns at the slow corner in func, mbist and tap (409 endpoints); +2.17 ns typical, +2.82 ns fast; shift met | runs/signoff-04 (pass C2) |
 | hold in every mode, signed off | met | met in every mode at every corner, worst +0.031 ns (fast) | runs/signoff-04 (pass C2) |
