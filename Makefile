@@ -52,12 +52,15 @@ ci: rtl-check bench listed-misses place check-floorplan early
 
 # Every level from a clean checkout to GDS, then the whole sign-off, the
 # MBIST drop variant and the netlist checks on the final netlist. Every step
-# runs, and the target fails if one of them failed.
+# runs, and the target fails if one of them failed. The whole run records
+# its figures in runs/signoff.csv (SIGNOFF_RECORD), which is committed with
+# the run's record; SIGNOFF_RECORD= leaves the file as it is.
 FINAL_NETLIST := build/flow/final/goldenrod_mmr.v
 SIGNOFF_CORES ?= 14
+SIGNOFF_RECORD ?= --record
 signoff: final
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) -D variant=-mbist -D workload=test=mbist,case=short -D power_mode=mbist \
 	  --only power,ir --out build/signoff/goldenrod-mbist || status=1; \
 	$(MAKE) xprop mbist-sim NETLIST=$(FINAL_NETLIST) || status=1; \

@@ -52,3 +52,4 @@ groute-09,global route (pass E: RTL 99549fc; stopped in hold repair),-2.673,-132
 groute-10,global route (pass F: long wires repaired at resize),-2.078,-242.9,-0.313,0,not run,3488214
 droute-07,detailed route of groute-10 (pass F; extracted),-2.447,-82.8,-0.122,0,0,3488366
 eco-06,ECO on droute-07 (pass F; extracted; 180 cells; 420 nets routed),-1.962,-33.1,-0.129,0,0,3489856
+eco-07,ECO on droute-07 (closing commit; clock sink buffers, hold-cell trimming, weak-driver buffers; 295 cells; 642 nets routed),-1.955,-32.1,-0.127,0,0,3491237

@@ -11,6 +11,13 @@ set_false_path -hold -from $spi_inputs
 # spi_miso leaves a core_clk register and is read by the host four core_clk
 # cycles later, so only a bound of one period is kept. The bound names its
 # clock, because under EXTEST the pin is also timed from tck.
-set_output_delay -clock core_clk 0.0 [get_ports spi_miso]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_ports spi_miso]
-set_false_path -hold -from [get_clocks core_clk] -to [get_ports spi_miso]
+# In the TAP mode the tester samples spi_miso on TCK alone, under EXTEST
+# (crossings.sdc), and function launches into it are false there, so a
+# core_clk budget would hold only the update register (tck) to the crossing
+# bound against a clock that nothing samples it on (-0.093 ns on pass F's
+# final database).
+if {!$extest_timed} {
+  set_output_delay -clock core_clk 0.0 [get_ports spi_miso]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_ports spi_miso]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_ports spi_miso]
+}

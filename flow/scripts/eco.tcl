@@ -28,6 +28,14 @@ set unrouted_before [eco_unrouted_count]
 # The fill cells come out first, since the resizer stops on any edit made
 # after the parasitics are set (EST-0104).
 remove_fillers
+if {![grt::have_routes]} {
+  error "eco: droute.odb holds no global routes"
+}
+set placement [eco_snapshot]
+# Started ahead of every edit, so that every net the edits change is
+# routed again globally.
+global_route -start_incremental
+eco_clock_sink_buffers 150
 foreach corner {slow fast} {
   set spef $build_dir/droute_spef/$corner.spef
   if {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/droute.odb]} {
@@ -54,20 +62,18 @@ if {[eco_clean $before]} {
 # global routes, which miss pins on this database (RSZ-0074), and removing
 # a buffer merges the stored routes of two nets.
 est::set_parasitics_src detailed_routing
-if {![grt::have_routes]} {
-  error "eco: droute.odb holds no global routes"
-}
-set placement [eco_snapshot]
-# Started ahead of the repair, so that every net the repair changes is
-# routed again globally.
-global_route -start_incremental
 set kept_cells [get_cells {u_core.u_divider.u_buf u_core.g_scan_out*}]
 
+eco_trim_hold_cells 0.1 0.05
+eco_buffer_weak_drivers 100 0.5 150
 eco_size_drivers
+eco_buffer_slew slow
+eco_buffer_slew fast
 set_dont_touch $kept_cells
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup" -skip_last_gasp -max_iterations 400 -max_utilization 70 -verbose
 unset_dont_touch $kept_cells
 repair_timing -hold -hold_margin 0.03 -max_utilization 70 -verbose
+eco_hold_delay 0.1 0.1
 eco_figures "repaired (extraction, changed nets on global routes)"
 
 # Placement of the new and resized cells

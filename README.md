@@ -82,7 +82,7 @@ sign-off command `signoff`, which judges everything that the project builds.
 | `make resize`, `make cts`, `make shift-hold`, `make groute`, `make droute`, `make eco`, `make final`, `make gds` | flow stages after placement, to the final database and its GDS; `eco` repairs the routed database on its extraction and routes the changes |
 | `make check-routed` | the floorplan check on the final database, with its signal wires, and once on a copy with a wire on TopMetal1, which must fail |
 | `make handoff` | the hand-off views of the final database in `build/handoff` (see `doc/integration.rst`) |
-| `make signoff` | rebuilds every stage from a clean checkout to GDS, then runs the full sign-off on `SIGNOFF_CORES` (14) cores, its MBIST drop variant, the netlist checks on the final netlist, `check-routed` and `handoff` |
+| `make signoff` | rebuilds every stage from a clean checkout to GDS, then runs the full sign-off on `SIGNOFF_CORES` (14) cores with `--record` (its figures go to `runs/signoff.csv`; `SIGNOFF_RECORD=` leaves the file alone), its MBIST drop variant, the netlist checks on the final netlist, `check-routed` and `handoff` |
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`.
 
