@@ -268,7 +268,8 @@ the copy cycle to take the lane clears off the path into the lane records
        routes only the changed nets (0 violations on a small SRAM block,
        runs/eco-04) and sits between the detailed route and the final
        database.
-     - runs/eco-04; on the chip, runs/eco-05
+     - runs/eco-04; on the chip, runs/eco-05 and runs/eco-07, whose
+       result the sign-off's timing judged (one setup endpoint left)
    * - S-5
      - A line of about 268 dense changes that ends in three long jumps, then
        the next line. The expander's two-entry fill queue is still writing
@@ -289,7 +290,9 @@ the copy cycle to take the lane clears off the path into the lane records
      - A registered clock request covers the staging registers, since each
        is loaded only from state that requested the clock the cycle before.
        The change passes the bench and mutants but is not placed yet.
-     - open: placement of the change (runs/groute-09)
+     - open: placement of the change (runs/groute-09). On pass F the gate
+       enable met after the ECO stage, with a buffer at a nand4_1 on the
+       path (runs/eco-07)
    * - D-1
      - No lane is free in the copy cycle, so the pick falls back to lane 0.
        Lanes 0 and 2 were reset together and the plane's previous band was
@@ -312,3 +315,33 @@ the copy cycle to take the lane clears off the path into the lane records
        equals the registered clear in the decision cycle, so the decision
        reads no clear at all.
      - placement timing of the change (runs/rtl-dispatch-01)
+   * - S-7
+     - The hold repair at global route put delay cells where lane 3's clock
+       read up to 1.6 ns late. Routed, that clock came back early and the
+       cells stayed: eleven of them (about 7 ns at the slow corner) on
+       line_pop[3] to lane 3's line_count_queued, which missed setup by
+       0.263 ns at sign-off.
+     - moderate
+     - The ECO stage swaps each delay cell on a path under 0.1 ns of setup
+       slack for the fastest cell that keeps hold over 0.05 ns at both
+       corners (27 of 132 made faster).
+     - sign-off timing of the ECO stage's result (runs/eco-07)
+   * - S-8
+     - The tap mode kept rx_stall's rx_clk budget and spi_miso's core_clk
+       bound, which only the TAP's update register reached there, since
+       function launches into the EXTEST pins are false in that mode
+       (-2.648 and -0.093 ns).
+     - minor
+     - In the tap mode those pins keep only their TCK budget, which the
+       tester samples on; their function budgets stand in func and mbist.
+     - tap mode of the sign-off timing (runs/eco-07), early check
+       (runs/signoff-06)
+   * - S-9
+     - The tree builder hung registers straight on level-5 and level-6
+       buffers up to 265 um away, and boundary register cells sit up to
+       1.3 mm from their tck buffer: clock pin slew up to 246 ps at the
+       typical corner against 150 ps.
+     - minor
+     - The ECO stage puts a buf_4 beside every such register before it
+       times anything (30 buffers on pass F).
+     - clock checks of the sign-off timing (runs/eco-07)
