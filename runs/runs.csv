@@ -53,3 +53,5 @@ groute-10,global route (pass F: long wires repaired at resize),-2.078,-242.9,-0.
 droute-07,detailed route of groute-10 (pass F; extracted),-2.447,-82.8,-0.122,0,0,3488366
 eco-06,ECO on droute-07 (pass F; extracted; 180 cells; 420 nets routed),-1.962,-33.1,-0.129,0,0,3489856
 eco-07,ECO on droute-07 (closing commit; clock sink buffers, hold-cell trimming, weak-driver buffers; 295 cells; 642 nets routed),-1.955,-32.1,-0.127,0,0,3491237
+signoff-06,sign-off timing of pass F final (eco-06),-0.266,not run,-0.085,0,not run,not run
+ci-07,placement (CI; commit ed45aac),not run,not run,not run,not run,not run,not run
