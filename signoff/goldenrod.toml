@@ -158,6 +158,13 @@ to = ["spi_miso", "rx_stall", "out_valid", "out_plane", "out_header", "out_data"
 reason = "under EXTEST the boundary register drives the output pins from tck, timed there by half a TCK period; no register of another clock receives them"
 
 [[crossing]]
+scheme = "other"
+from = ["u_core.u_link.rx_stall", "u_core.u_spi.spi_miso"]
+to = ["rx_stall", "spi_miso"]
+modes = ["tap"]
+reason = "in the TAP mode the tester samples rx_stall and spi_miso on TCK, and only under EXTEST, when the boundary register drives them through the EXTEST multiplexer; the function registers' launches into them are false there, and their function budgets (rx_clk, core_clk) are judged in func and mbist"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_core.link_accept_q"]
 to = ["u_core.u_link.u_accept_sync.stage1"]
