@@ -10,11 +10,10 @@ integration, package, board and test teams need. The pins and registers
 themselves are defined in the interface document, and the design in the
 specification.
 
-The figures below come from the final database of pass C2 (RTL 42f9572)
-and its sign-off in parts (runs/signoff-04, runs/signoff-05), or from the
-database of run droute-04 and its sign-off (runs/signoff-03) where that run
-is named. The frozen RTL (99549fc) has reached global routing only, so they
-will change with its routed database.
+The figures below come from the closing run (runs/signoff-07): the final
+database of the frozen RTL (99549fc), its sign-off, the MBIST drop variant,
+the netlist simulations on its final netlist and the hand-off built from
+it (runs/handoff-02). Older runs are named where a figure comes from one.
 
 Pads
 ----
@@ -166,9 +165,10 @@ chip 5.1 ns for the skew between the data and ``out_clk``, and 4.2 ns for
 hold, so the board needs no close matching of the output traces.
 ``out_clk`` comes from a register on the falling edge of ``core_clk``.
 
-``rx_stall`` misses its budget by 0.45 ns at the slow corner (see Open
-items), so the sender currently sees it 2.55 ns before its edge in the worst
-case instead of 3.0 ns.
+``rx_stall`` meets its budget at every corner in the function modes, so
+the sender sees it at least 3.0 ns before its edge (runs/signoff-07). In
+the tap mode the tester samples ``rx_stall`` and ``spi_miso`` on TCK, like
+the other EXTEST outputs.
 
 Power and IR drop
 -----------------
@@ -180,17 +180,15 @@ command's power and IR checks.
 ======================================  ==========  ==========  ==========  ====================
 workload                                power       drop VDD    drop VSS    run
 ======================================  ==========  ==========  ==========  ====================
-dense halftone on all lanes, output     169.3 mW    0.57%       0.46%       runs/signoff-05
-streaming (the peak), pass C2                       (6.83 mV)   (5.57 mV)
-the same, droute-04                     190.7 mW    0.60%       0.54%       runs/signoff-03
-                                                    (7.20 mV)
-MBIST, all 13 SRAMs every cycle,        115.9 mW    0.55%       not         runs/signoff-03
-droute-04                                           (6.59 mV)   reported
+dense halftone on all lanes, output     172.4 mW    0.65%       0.51%       runs/signoff-07
+streaming (the peak)                                (7.79 mV)   (6.08 mV)
+MBIST, all 13 SRAMs every cycle         118.2 mW    0.56%       0.42%       runs/signoff-07
+                                                    (6.75 mV)   (5.09 mV)
 ======================================  ==========  ==========  ==========  ====================
 
 The chip is flat, so the whole 1.6% is its own. A package or board that
 adds drop ahead of the pads must take its share from the margin between
-0.60% and 1.6%.
+0.65% and 1.6%.
 
 Scan test
 ---------
@@ -211,29 +209,29 @@ The scan test shifts eight chains through the link pads. Chain n enters on
 The chains come from the flow's chain list (``scan_chains.txt`` in the
 hand-off). Every chain starts on an rx_clk flop and passes once into
 core_clk through a lockup latch. ``make scan-sim`` on the final netlist of
-pass C2 measured (runs/signoff-04):
+the closing run measured (runs/handoff-02):
 
 =====  ============  ==========  =============  ===========  ============
 chain  scan in       flops       lockup latch   falling      shift delay
 =====  ============  ==========  =============  ===========  ============
-0      rx_data[0]    1,321       1              0            1,321
-1      rx_data[1]    1,322       1              0            1,322
-2      rx_data[2]    1,320       1              0            1,320
-3      rx_data[3]    1,321       1              0            1,321
-4      rx_data[4]    1,322       1              1            1,321
-5      rx_data[5]    1,321       1              0            1,321
-6      rx_data[6]    1,315       1              0            1,315
-7      rx_data[7]    1,321       1              0            1,321
+0      rx_data[0]    1,357       1              0            1,357
+1      rx_data[1]    1,356       1              0            1,356
+2      rx_data[2]    1,355       1              0            1,355
+3      rx_data[3]    1,355       1              0            1,355
+4      rx_data[4]    1,357       1              1            1,356
+5      rx_data[5]    1,356       1              0            1,356
+6      rx_data[6]    1,356       1              0            1,356
+7      rx_data[7]    1,351       1              0            1,351
 =====  ============  ==========  =============  ===========  ============
 
 Chain 4 holds the falling-edge register that makes ``out_clk``, so it shifts
-in one cycle less than its length. The simulation shifts 1,514 cycles of
+in one cycle less than its length. The simulation shifts 1,549 cycles of
 0011 0101 followed by a random tail into every chain, drives the scan inputs
 10 ns after each rising edge and finds every chain's pattern at exactly its
 expected delay. No capture patterns (ATPG) have been made.
 
 Hold in shift is met at every corner in the sign-off timing of the shift
-mode (pass C2, runs/signoff-04), with the scan inputs changed at any time
+mode (runs/signoff-07), with the scan inputs changed at any time
 after the rising edge within their budget.
 
 MBIST
@@ -269,7 +267,7 @@ macro    SRAM                                words
 =======  ==================================  ==========
 
 A 256-word macro's first failing address has a 0 in bit 8. ``make
-mbist-sim`` on the final netlist of pass C2 read ``done`` after 5,195
+mbist-sim`` on the closing run's final netlist read ``done`` after 5,195
 ``core_clk`` cycles with every macro passing, and with macro 5 stuck at 1 in
 bit 37 of address 347 it reported macro 5 alone, at address 347.
 
@@ -324,28 +322,26 @@ exceptions stay in the mode's own files in ``flow/constraints``.
 Open items
 ----------
 
-The chip is not signed off. These items stand in ``signoff/pending`` with
-their figures.
+The chip is not signed off. These items are open (runs/signoff-07).
 
 ===========================  ====================================================================
-item                         figure (pass C2, runs/signoff-04 and runs/signoff-05)
+item                         figure
 ===========================  ====================================================================
-setup, function modes        -1.585 ns at the slow corner in func, mbist and tap (409
-                             endpoints, the dispatcher's lane pick, changed in RTL 99549fc);
-                             met at the typical and fast corners. On RTL 99549fc at global
-                             route: -2.078 ns, the lane clock gates' enables and one lane 3
-                             clock net (runs/groute-09)
-tap mode output              -2.102 ns, the TAP's update register into ``rx_stall``'s rx_clk
-                             budget, a path that the tester never samples
-slew and capacitance         2 pins over in slew and 2 in load at the slow corner (a
-                             dispatcher gate and lane 3's raster SRAM outputs)
-clock pin slew               248 ps against 150 ps at the typical corner on 5 registers of lane
-                             1's raster read data
+setup, function modes        -0.239 ns at the slow corner in func, mbist and tap on one endpoint,
+                             lane 1's engine (drop_word to b2_ready); met at the typical and fast
+                             corners and in shift. In ``signoff/pending``. At the slow corner
+                             the chip does not yet run at 118 MHz on that path; at the typical
+                             corner it has 1.9 ns to spare
+crossings                    the closing run's configuration left two tap-mode crossings
+                             unlisted (the function registers of ``rx_stall`` and ``spi_miso``
+                             into pins timed on TCK); the configuration of commit 6bdb587 lists
+                             them, and the check then passes 17 of 17 on the same database
 line timing                  a dense line ending in three long jumps delays the next line's
                              header by 10 to 13 cycles over its bound (listed miss)
+release                      ``signoff run --release`` has not been run
 ===========================  ====================================================================
 
-Hold, shift timing, ``rx_stall`` in the function modes, DRC (the kit's whole
-deck with density), LVS (29 of 29), power and drop pass on pass C2's final
-layout, and the scan and MBIST netlist simulations pass on its final
-netlist.
+Hold, slew, load and clock slew at every corner, the output ports in every
+mode, DRC (the kit's whole deck with density), LVS (29 of 29), equivalence,
+power and drop pass on the closing run's final layout, and the scan and
+MBIST netlist simulations pass on its final netlist.

@@ -500,6 +500,31 @@ a first burst's lane in the copy cycle (390 of the 409 endpoints that
 missed setup at sign-off ran from the lane clears through the pick into the
 lane records; runs/rtl-dispatch-01).
 
+Implemented figures
+~~~~~~~~~~~~~~~~~~~
+
+The closing run (runs/signoff-07) built the frozen RTL to its final layout.
+
+=====================================  ================================================
+figure                                 closing run
+=====================================  ================================================
+size check                             86,018 logic cells (limit 93,000; planned 31,000)
+die, core                              3,242.6 um square (10,514,455 um²), core
+                                       2,532.6 um, northeast keep-out 506.5 um square
+standard-cell area, utilization        3,491,237 um² after the ECO stage, 55% in the
+                                       flow's report
+clock tree                             724 buf_16 tree buffers, 20 buf_2 balance and
+                                       ungated-branch buffers, 4 lane clock gates, 30
+                                       buf_4 beside far registers (ECO stage)
+core_clk latency, slow corner          3.78 ns mean at the registers (typical 2.41 ns,
+                                       fast 1.65 ns); rx_clk 1.60 ns, tck 2.20 ns
+clock pin slew, typical corner         at most 89.5 ps (limit 150 ps)
+scan chains                            8 chains of 1,351 to 1,357 flip-flops, 8 lockup
+                                       latches
+power grid drop, dense halftone        0.65% on VDD and 0.51% on VSS at 172.4 mW
+                                       (limit 1.6%)
+=====================================  ================================================
+
 Floorplan
 ---------
 

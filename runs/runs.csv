@@ -55,3 +55,4 @@ eco-06,ECO on droute-07 (pass F; extracted; 180 cells; 420 nets routed),-1.962,-
 eco-07,ECO on droute-07 (closing commit; clock sink buffers, hold-cell trimming, weak-driver buffers; 295 cells; 642 nets routed),-1.955,-32.1,-0.127,0,0,3491237
 signoff-06,sign-off timing of pass F final (eco-06),-0.266,not run,-0.085,0,not run,not run
 ci-07,placement (CI; commit ed45aac),not run,not run,not run,not run,not run,not run
+signoff-07,closing make signoff (droute at 8ffdef4; ECO stage onward at ac313fc; SIGNOFF FAIL: crossings 15/16; setup open),-0.239,not run,0.038,0,0,3491237
