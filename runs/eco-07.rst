@@ -98,7 +98,7 @@ constraints::
   PASS  sdc          44 of 44 items passed, 862 s
 
 =============================  ==================  ==================  ==================
-item                           signoff-06 (eco-06) first try           eco-07
+item                           eco-06              first try           eco-07
 =============================  ==================  ==================  ==================
 setup, slow, func/mbist/tap    -0.266 ns, 4        -0.223 ns, 1        -0.239 ns, 1
 hold, every mode and corner    -0.085 ns (slow)    -0.085 ns (slow)    +0.038 ns
