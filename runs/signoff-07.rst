@@ -91,9 +91,15 @@ the same inputs (runs/handoff-02)::
   SCAN PASS: 8 chains shift exactly the delay expected from the list (1351 to 1357 cycles) with 8 lockup latches
   HANDOFF: 27 files in .../build/handoff   (8 min 41 s)
 
-``make signoff`` itself then ran the MBIST variant, the netlist checks,
-``check-routed`` and the hand-off; they were still running when this record
-was written.
+``make signoff`` itself then ran the same steps on its own build, with the
+same lines: the MBIST variant (power 118.18 mW), ``XPROP PASS``,
+``MBIST-SIM PASS: clean run passes, faulty run reports macro 5 at address
+347``, ``SCAN PASS: 8 chains shift exactly the delay expected from the list
+(1351 to 1357 cycles) with 8 lockup latches``, ``make check-routed``
+(``floorplan check passed`` on the final database; the copy with a signal
+wire on TopMetal1 fails as it must) and ``HANDOFF: 27 files``. The target
+ended with status 1 because the sign-off run failed, after 234 min 49 s
+from the ECO stage on (17:30 to 21:25).
 
 Open
 ----
