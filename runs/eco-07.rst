@@ -116,6 +116,11 @@ the stage read at +0.059 ns before its route and sign-off at -0.085 ns.
 
 One miss is left: setup at the slow corner, -0.239 ns on lane 1's engine,
 drop_word to b2_ready (typical +1.9 ns, fast +2.6 ns). The path is the
-engine's own logic, about 30 cells behind a fanout tree of drop_word, with
-its capture clock 0.32 ns earlier than its launch clock; no driver on it is
-weak enough for the buffer edit, and sizing does not close it.
+engine's own logic, about 30 cells behind a fanout tree of drop_word; no
+driver on it is weak enough for the buffer edit, and sizing does not close
+it. The clock is not the cause. The capture clock reads 0.335 ns earlier
+than the launch clock only through the 5% derate on the shared tree, the
+reconvergence credit gives 0.306 ns of that back, and the two leaf branches
+differ by 0.03 ns. Of the 8.06 ns from the clock pin to D, 2.57 ns sit in
+twelve fan-out buffers on drop_word and three select terms derived from it
+(sign-off setup report of runs/signoff-07).
