@@ -10,10 +10,12 @@ integration, package, board and test teams need. The pins and registers
 themselves are defined in the interface document, and the design in the
 specification.
 
-The figures below come from the closing run (runs/signoff-07): the final
-database of the frozen RTL (99549fc), its sign-off, the MBIST drop variant,
-the netlist simulations on its final netlist and the hand-off built from
-it (runs/handoff-02). Older runs are named where a figure comes from one.
+The figures below come from the closing run (runs/signoff-08, a clean
+``make signoff`` of commit 8723e66): the final database of the frozen RTL
+(99549fc), its sign-off, the MBIST drop variant, the netlist simulations on
+its final netlist and the hand-off built from it. Its final database is the
+one of runs/signoff-07 and runs/handoff-02, which are named where they give
+more detail. Older runs are named where a figure comes from one.
 
 Pads
 ----
@@ -166,7 +168,7 @@ hold, so the board needs no close matching of the output traces.
 ``out_clk`` comes from a register on the falling edge of ``core_clk``.
 
 ``rx_stall`` meets its budget at every corner in the function modes, so
-the sender sees it at least 3.0 ns before its edge (runs/signoff-07). In
+the sender sees it at least 3.0 ns before its edge (runs/signoff-08). In
 the tap mode the tester samples ``rx_stall`` and ``spi_miso`` on TCK, like
 the other EXTEST outputs.
 
@@ -180,9 +182,9 @@ command's power and IR checks.
 ======================================  ==========  ==========  ==========  ====================
 workload                                power       drop VDD    drop VSS    run
 ======================================  ==========  ==========  ==========  ====================
-dense halftone on all lanes, output     172.4 mW    0.65%       0.51%       runs/signoff-07
+dense halftone on all lanes, output     172.4 mW    0.65%       0.51%       runs/signoff-08
 streaming (the peak)                                (7.79 mV)   (6.08 mV)
-MBIST, all 13 SRAMs every cycle         118.2 mW    0.56%       0.42%       runs/signoff-07
+MBIST, all 13 SRAMs every cycle         118.2 mW    0.56%       0.42%       runs/signoff-08
                                                     (6.75 mV)   (5.09 mV)
 ======================================  ==========  ==========  ==========  ====================
 
@@ -231,7 +233,7 @@ in one cycle less than its length. The simulation shifts 1,549 cycles of
 expected delay. No capture patterns (ATPG) have been made.
 
 Hold in shift is met at every corner in the sign-off timing of the shift
-mode (runs/signoff-07), with the scan inputs changed at any time
+mode (runs/signoff-08), with the scan inputs changed at any time
 after the rising edge within their budget.
 
 MBIST
@@ -322,7 +324,7 @@ exceptions stay in the mode's own files in ``flow/constraints``.
 Open items
 ----------
 
-The chip is not signed off. These items are open (runs/signoff-07).
+The chip is not signed off. These items are open (runs/signoff-08).
 
 ===========================  ====================================================================
 item                         figure
@@ -332,13 +334,11 @@ setup, function modes        -0.239 ns at the slow corner in func, mbist and tap
                              corners and in shift. In ``signoff/pending``. At the slow corner
                              the chip does not yet run at 118 MHz on that path; at the typical
                              corner it has 1.9 ns to spare
-crossings                    the closing run's configuration left two tap-mode crossings
-                             unlisted (the function registers of ``rx_stall`` and ``spi_miso``
-                             into pins timed on TCK); the configuration of commit 6bdb587 lists
-                             them, and the check then passes 17 of 17 on the same database
 line timing                  a dense line ending in three long jumps delays the next line's
-                             header by 10 to 13 cycles over its bound (listed miss)
-release                      ``signoff run --release`` has not been run
+                             header by 10 to 13 cycles over its bound (listed miss). A fix
+                             for the next RTL freeze is on branch next/dense-jumps
+release                      ``signoff run --release`` gives SIGNOFF FAIL on the setup row alone
+                             (runs/release-01)
 ===========================  ====================================================================
 
 Hold, slew, load and clock slew at every corner, the output ports in every

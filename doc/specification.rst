@@ -503,7 +503,8 @@ lane records; runs/rtl-dispatch-01).
 Implemented figures
 ~~~~~~~~~~~~~~~~~~~
 
-The closing run (runs/signoff-07) built the frozen RTL to its final layout.
+The closing run (runs/signoff-08, from a clean clone of commit 8723e66)
+built the frozen RTL to its final layout, the same layout as runs/signoff-07.
 
 =====================================  ================================================
 figure                                 closing run

@@ -8,57 +8,59 @@ and are decoded by four lanes into 2,048-pixel raster lines, which leave on a
 SPI register port, an IEEE 1149.1 TAP with a boundary register, March C-
 MBIST on every SRAM, and eight scan chains, on a die of 3,242.6 um square.
 
-![Routed layout of the closing run's final database (runs/signoff-07):
+![Routed layout of the final database (runs/signoff-08, whose layout equals
+that of runs/signoff-07):
 pads, the central column of eight 512x64 SRAMs, the turned queue SRAM on
 the west edge, the raster SRAMs on the east edge and the empty northeast
 keep-out](runs/routed.png)
 
-The chip is not signed off. The closing `make signoff` (runs/signoff-07)
-ran from a clean clone of commit 8ffdef4 up to the routed database and, at
-commit ac313fc, from the ECO stage on: SIGNOFF FAIL, with 26 checks passing, the
-crossings check failing and one setup item open. What fails is one
-setup endpoint at the slow corner in lane 1's engine (-0.239 ns), which
-stands in `signoff/pending`, and the crossings check, which found two
-tap-mode crossings that ac313fc's constraints created and that the sign-off
-configuration of commit 6bdb587 lists (the check then passes 17 of 17 on
-the same database). Everything else passes on the full-size chip: hold,
-slew, load and clock slew at every corner in every mode, DRC with the
-kit's whole deck, LVS, equivalence, the gate-level runs, power,
-drop, the bench with coverage and mutants, and the netlist checks. The RTL
-is frozen at commit 99549fc (runs/rtl-dispatch-01).
+The chip is not signed off. The closing `make signoff` (runs/signoff-08)
+ran from a clean clone of commit 8723e66 with `build/` empty, through every
+stage to GDS and the whole sign-off: SIGNOFF OPEN, with 28 checks
+passing. The one item open is a setup endpoint at the slow corner in
+lane 1's engine (-0.239 ns), which stands in `signoff/pending` with its
+cause and attempts. Everything else
+passes on the full-size chip: hold, slew, load and clock slew at every
+corner in every mode, the output ports, crossings, DRC with the kit's whole
+deck, LVS, equivalence, the gate-level runs, power, drop, the bench with
+coverage and mutants, and the netlist checks. `signoff run --release` on
+the same built files fails on the setup row alone (runs/release-01). The
+RTL is frozen at commit 99549fc (runs/rtl-dispatch-01), and release 1.0 is
+described in `doc/release.rst`.
 
 ## Targets
 
-Measured in the closing run (runs/signoff-07, commit ac313fc) unless the
+Measured in the closing run (runs/signoff-08, commit 8723e66) unless the
 run column names another.
 
 | target | required | measured | run |
 |---|---|---|---|
-| press throughput, dense halftone, four planes | at least 50,000 lines/s | 51,607 lines/s | signoff-07 (bench) |
-| press throughput, plane C at 1 bit per change and M, Y, K at 3 | at least 50,000 lines/s | 54,763 lines/s | signoff-07 (bench) |
-| setup in every mode, signed off | met at the slow, typical and fast corners | -0.239 ns at the slow corner in func, mbist and tap on 1 of 23,594 endpoints (lane 1's engine, drop_word to b2_ready); met at the typical and fast corners and in shift | signoff-07 |
-| hold in every mode, signed off | met | met at every corner, worst +0.038 ns | signoff-07 |
+| press throughput, dense halftone, four planes | at least 50,000 lines/s | 51,607 lines/s | signoff-08 (bench) |
+| press throughput, plane C at 1 bit per change and M, Y, K at 3 | at least 50,000 lines/s | 54,763 lines/s | signoff-08 (bench) |
+| setup in every mode, signed off | met at the slow, typical and fast corners | -0.239 ns at the slow corner in func, mbist and tap on 1 of 23,594 endpoints (lane 1's engine, drop_word to b2_ready); met at the typical and fast corners and in shift | signoff-08 |
+| hold in every mode, signed off | met | met at every corner, worst +0.038 ns | signoff-08 |
 | setup at the slow corner, placed, ideal clocks | worst slack no worse than -0.42 ns (5% of the period) | -1.55 ns (pass F); not met | runs/rtl-dispatch-01, runs/groute-09 |
-| recovery, removal, clock gating checks | met | met | signoff-07 |
-| output ports, every mode | met | met, rx_stall and the tap mode included | signoff-07 |
-| slew, capacitance, fanout | within Liberty's and the SDC's limits | met (37 of 37) | signoff-07 |
-| clock pin slew at the typical corner | at most 150 ps | met | signoff-07 |
+| recovery, removal, clock gating checks | met | met | signoff-08 |
+| output ports, every mode | met | met, rx_stall and the tap mode included | signoff-08 |
+| slew, capacitance, fanout | within Liberty's and the SDC's limits | met (37 of 37) | signoff-08 |
+| clock pin slew at the typical corner | at most 150 ps | met | signoff-08 |
 | global route | no overflow | 0 | runs/groute-10 (the closing run repeats it) |
-| detailed route | no violation | 0 violations and 0 antenna nets, also after the ECO stage's route of 642 nets | signoff-07, runs/eco-07 |
-| DRC | clean | clean: the kit's whole deck with density, in 9,359 s (979 Pad.fR markers where bond pads meet their I/O cells, inside the kit's cells, not counted) | signoff-07 |
-| LVS | clean | 29 of 29 | signoff-07 |
-| die | 10,500,000 to 10,530,000 um² (the frozen outline) | 3,242.6 um square, 10,514,455 um² | signoff-07 |
-| scan chains | 8, lengths within 1% | 8 chains of 1,351 to 1,357 flip-flops (0.44%), each from an rx_clk head, 8 lockup latches; every chain shifts its expected delay on the final netlist | `make scan-sim` in signoff-07 |
-| MBIST through the TAP on the netlist | March C- on 13 SRAMs within 50,000 cycles | 5,195 cycles on the final netlist, every macro passes; a stuck bit is reported at its macro (5) and address (347) | `make mbist-sim` in signoff-07 |
-| no unknown control output after reset | none | passes on the final netlist | `make xprop` in signoff-07 |
-| static IR drop per rail at the peak | at most 1.6% | 0.65% on VDD (7.79 mV) and 0.51% on VSS (6.08 mV); 0.56% and 0.42% on the MBIST workload | signoff-07 |
-| power on the dense-halftone workload | reported | 172.4 mW (MBIST workload 118.2 mW) | signoff-07 |
-| cells | planned 31,000; size check at most 93,000 logic cells | 86,018 logic cells | signoff-07 (size) |
-| mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 26 of 30, 15 of 20 | signoff-07 |
-| coverage | 90% of lines and branches | 98.5% of lines, 97.1% of branches | signoff-07 |
-| crossings | every crossing listed with its scheme | 15 of 16 in the closing run (two tap-mode crossings unlisted); 17 of 17 with the configuration of 6bdb587 on the same database | signoff-07 |
-| hand-off views | every view from the final database | every view built in 8 min 41 s; the abstract and pad list checks pass (runs/handoff-02) | `make handoff` in signoff-07 |
-| line timing on a dense line ending in long jumps | within the header-spacing bound | 10 to 13 cycles over on every following line (listed miss) | `make listed-misses` |
+| detailed route | no violation | 0 violations and 0 antenna nets, also after the ECO stage's route of 642 nets | signoff-08, runs/eco-07 |
+| DRC | clean | clean: the kit's whole deck with density, in 9,871 s (979 Pad.fR markers where bond pads meet their I/O cells, inside the kit's cells, not counted) | signoff-08 |
+| LVS | clean | 29 of 29 | signoff-08 |
+| die | 10,500,000 to 10,530,000 um² (the frozen outline) | 3,242.6 um square, 10,514,455 um² | signoff-08 |
+| scan chains | 8, lengths within 1% | 8 chains of 1,351 to 1,357 flip-flops (0.44%), each from an rx_clk head, 8 lockup latches; every chain shifts its expected delay on the final netlist | `make scan-sim` in signoff-08 |
+| MBIST through the TAP on the netlist | March C- on 13 SRAMs within 50,000 cycles | 5,195 cycles on the final netlist, every macro passes; a stuck bit is reported at its macro (5) and address (347) | `make mbist-sim` in signoff-08 |
+| no unknown control output after reset | none | passes on the final netlist | `make xprop` in signoff-08 |
+| static IR drop per rail at the peak | at most 1.6% | 0.65% on VDD (7.79 mV) and 0.51% on VSS (6.08 mV); 0.56% and 0.42% on the MBIST workload | signoff-08 |
+| power on the dense-halftone workload | reported | 172.4 mW (MBIST workload 118.2 mW) | signoff-08 |
+| cells | planned 31,000; size check at most 93,000 logic cells | 86,018 logic cells | signoff-08 (size) |
+| mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 26 of 30, 15 of 20 | signoff-08 |
+| coverage | 90% of lines and branches | 98.5% of lines, 97.1% of branches | signoff-08 |
+| crossings | every crossing listed with its scheme | 17 of 17 | signoff-08 |
+| hand-off views | every view from the final database | every view built in 8 min 54 s; the abstract and pad list checks pass | `make handoff` in signoff-08 |
+| release sign-off | SIGNOFF PASS under `--release` | SIGNOFF FAIL on the open setup row alone, 29 checks pass | release-01 |
+| line timing on a dense line ending in long jumps | within the header-spacing bound | 10 to 13 cycles over on every following line (listed miss); a fix for the next RTL freeze passes on branch next/dense-jumps | `make listed-misses` |
 
 
 ## Using the repository
