@@ -191,26 +191,28 @@ module decode_lane (
   logic [7:0]  write_addr;
   logic [31:0] write_data;
   logic        expander_busy;
+  logic        expander_staging_busy;
 
   raster_expander u_expander (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .event_valid (event_valid),
-    .event_kind  (event_kind),
-    .event_data  (event_data),
-    .event_ready (event_ready),
-    .raster_men  (write_men),
-    .raster_addr (write_addr),
-    .raster_din  (write_data),
-    .line_valid  (line_valid),
-    .line_marker (line_marker),
-    .line_plane  (line_plane),
-    .line_band   (line_band),
-    .line_number (line_number),
-    .line_last   (line_last),
-    .line_slot   (line_slot),
-    .line_pop    (line_pop),
-    .busy        (expander_busy)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .event_valid  (event_valid),
+    .event_kind   (event_kind),
+    .event_data   (event_data),
+    .event_ready  (event_ready),
+    .raster_men   (write_men),
+    .raster_addr  (write_addr),
+    .raster_din   (write_data),
+    .line_valid   (line_valid),
+    .line_marker  (line_marker),
+    .line_plane   (line_plane),
+    .line_band    (line_band),
+    .line_number  (line_number),
+    .line_last    (line_last),
+    .line_slot    (line_slot),
+    .line_pop     (line_pop),
+    .busy         (expander_busy),
+    .staging_busy (expander_staging_busy)
   );
 
   // Port A writes on the lane clock, port B is read by the merger on core_clk.
@@ -241,12 +243,32 @@ module decode_lane (
   );
 
   // Clock request
-  // Every term is a register or a decode of registers. A registered request
-  // would stop the gated clock before it could record that the lane became
-  // busy. The clock also runs during reset, because a reset that is already
-  // low at power-up gives the lane's flops no edge to act on while the gate
-  // is shut, and a simulation would then start the lane from its power-up
-  // values.
-  assign active = band_active || engine_busy || expander_busy || !rst_n;
+  // Every term is a register or a decode of registers. The lane's state goes
+  // to the gate directly, because some of it can rise while the lane is idle
+  // (the decoder's band flag is set by a word taken while only stream_valid
+  // runs the clock), and a registered request would then shut the gate in
+  // the lane's first busy cycle. The expander's staging registers stand at
+  // the raster SRAM's pins, too far from the gate for the same cycle. Each of
+  // them is loaded only from expander state that requested the clock in the
+  // cycle before, or keeps the value that it had then, so the request of the
+  // cycle before, registered on core_clk, covers them. The clock then runs
+  // one cycle longer than needed after the lane goes idle.
+  // The clock also runs during reset, because a reset that is already low at
+  // power-up gives the lane's flops no edge to act on while the gate is shut,
+  // and a simulation would then start the lane from its power-up values. The
+  // registered request resets to 1, which is the request during reset.
+  logic clock_request;
+  logic clock_request_q;
+
+  assign clock_request = band_active || engine_busy || expander_busy || !rst_n;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n)
+      clock_request_q <= 1'b1;
+    else
+      clock_request_q <= clock_request || expander_staging_busy;
+  end
+
+  assign active = clock_request || clock_request_q;
 
 endmodule

@@ -29,7 +29,8 @@ module raster_expander (
   output logic [1:0]  line_slot,
   input  logic        line_pop,
 
-  output logic        busy
+  output logic        busy,
+  output logic        staging_busy
 );
 
   localparam logic [1:0] EVENT_CHANGE = 2'd0;
@@ -95,20 +96,25 @@ module raster_expander (
   logic [2:0]  slots_used;
   logic [9:0]  line_count;
 
-  // Fill queue, two entries in a ring
-  logic             fill_any;
-  logic             fill_full;
-  logic             fill_head;
-  logic             fill_tail;
-  logic [1:0][1:0]  fill_slot;
-  logic [1:0][6:0]  fill_from;
-  logic [1:0][5:0]  fill_to;
-  logic [1:0]       fill_colour;
-  logic [1:0]       fill_line;
-  logic [1:0]       fill_last;
-  logic [1:0][1:0]  fill_plane;
-  logic [1:0][5:0]  fill_band;
-  logic [1:0][9:0]  fill_number;
+  // Fill queue, eight entries in a ring
+  // A dense line that ends in a few long jumps leaves a range for each jump
+  // and the line end, and the next line's first change needs one more. We
+  // hold them all, so that the fills drain in the next line's free port
+  // cycles instead of holding the engine.
+  logic            fill_any;
+  logic            fill_full;
+  logic [2:0]      fill_head;
+  logic [2:0]      fill_tail;
+  logic [3:0]      fill_count;
+  logic [7:0][1:0] fill_slot;
+  logic [7:0][6:0] fill_from;
+  logic [7:0][5:0] fill_to;
+  logic [7:0]      fill_colour;
+  logic [7:0]      fill_line;
+  logic [7:0]      fill_last;
+  logic [1:0]      fill_plane;
+  logic [5:0]      fill_band;
+  logic [9:0]      fill_number;
 
   // Descriptor FIFO
   logic [7:0][21:0] line_entry;
@@ -297,8 +303,9 @@ module raster_expander (
 
   // Fill queue and port
   // A push goes to the tail and a pop moves the head, so neither waits for
-  // the other. A push never meets a full queue, and with one entry the head
-  // and tail differ, so a push and a fill write never touch the same entry.
+  // the other. A push never meets a full queue, so the tail differs from the
+  // head whenever a push comes, and a push and a fill write never touch the
+  // same entry.
   logic       fill_empty;
   logic       fill_write;
   logic       fill_done;
@@ -320,42 +327,60 @@ module raster_expander (
   assign fill_done = fill_any && fill_empty && line_room;
   assign fill_pop = fill_done || (fill_write && !fill_line_head && fill_from_head[5:0] == fill_to_head);
 
+  logic [3:0] fill_count_next;
+
+  assign fill_count_next = fill_count + {3'b000, fill_push} - {3'b000, fill_pop};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_any <= 1'b0;
       fill_full <= 1'b0;
-      fill_head <= 1'b0;
-      fill_tail <= 1'b0;
+      fill_head <= '0;
+      fill_tail <= '0;
+      fill_count <= '0;
     end else begin
       if (fill_pop)
-        fill_head <= !fill_head;
+        fill_head <= fill_head + 3'd1;
       if (fill_push)
-        fill_tail <= !fill_tail;
-      if (fill_push && !fill_pop) begin
-        fill_any <= 1'b1;
-        fill_full <= fill_any;
-      end else if (fill_pop && !fill_push) begin
-        fill_any <= fill_full;
-        fill_full <= 1'b0;
-      end
+        fill_tail <= fill_tail + 3'd1;
+      fill_count <= fill_count_next;
+      fill_any <= fill_count_next != 4'd0;
+      fill_full <= fill_count_next == 4'd8;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 2; entry++) begin
-      if (fill_push && fill_tail == 1'(entry)) begin
+    for (int entry = 0; entry < 8; entry++) begin
+      if (fill_push && fill_tail == 3'(entry)) begin
         fill_slot[entry] <= line_slot_now;
         fill_from[entry] <= {1'b0, word} + 7'd1;
         fill_to[entry] <= fill_push_line ? 6'd63 : change_word - 6'd1;
         fill_colour[entry] <= colour;
         fill_line[entry] <= fill_push_line;
         fill_last[entry] <= head_data[8];
-        fill_plane[entry] <= head_data[7:6];
-        fill_band[entry] <= head_data[5:0];
-        fill_number[entry] <= line_count;
-      end else if (fill_write && fill_head == 1'(entry)) begin
+      end else if (fill_write && fill_head == 3'(entry)) begin
         fill_from[entry] <= fill_from[entry] + 7'd1;
       end
+    end
+  end
+
+  // Descriptor fields of the head line
+  // A band end waits for an empty queue, so every queued range belongs to one
+  // band and we keep its plane and band once. Lines leave the queue in order,
+  // so the head line's number is the count of lines already filled.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      fill_number <= '0;
+    else if (band_end)
+      fill_number <= '0;
+    else if (fill_done && fill_line_head)
+      fill_number <= fill_number + 10'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_push_line) begin
+      fill_plane <= head_data[7:6];
+      fill_band <= head_data[5:0];
     end
   end
 
@@ -405,8 +430,7 @@ module raster_expander (
   assign line_push = fill_done && fill_line_head || band_end;
   assign line_push_entry = band_end ?
                            {1'b1, head_data[7:6], head_data[5:0], line_count, 1'b0, 2'b00} :
-                           {1'b0, fill_plane[fill_head], fill_band[fill_head], fill_number[fill_head],
-                            fill_last[fill_head], fill_slot_head};
+                           {1'b0, fill_plane, fill_band, fill_number, fill_last[fill_head], fill_slot_head};
   assign line_taken = line_pop && line_valid;
   assign line_popped = line_taken && !line_marker;
   assign line_valid = line_count_queued != 4'd0;
@@ -444,6 +468,11 @@ module raster_expander (
       line_entry[line_tail] <= line_stage_entry;
   end
 
-  assign busy = head_valid || line_open || fill_any || line_staged || line_valid || write_valid || raster_men;
+  // Clock request
+  // The lane registers staging_busy before its clock gate, so it reaches the
+  // gate a cycle late. A staging register must therefore be set only in a
+  // cycle in which busy or staging_busy is already true.
+  assign busy = head_valid || line_open || fill_any || line_valid;
+  assign staging_busy = line_staged || write_valid || raster_men;
 
 endmodule
