@@ -646,6 +646,25 @@ module change_engine (
       fifo_word[fifo_tail] <= arrival;
   end
 
+  // Head copies for the picks
+  // The picks of the next window's last entries read the FIFO word through
+  // their own copies of the head, kept like the drop copies below. With one
+  // head, its select fan-out to all 48 bits took eight buffers ahead of the
+  // b1 compare, the slowest path once the drop decision had its copies.
+  logic [2:0][1:0] pick_head;
+
+  for (genvar p = 0; p < 3; p++) begin : g_pick_head
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        pick_head[p] <= '0;
+      else if (line_reset)
+        pick_head[p] <= '0;
+      else if (fifo_pop)
+        pick_head[p] <= pick_head[p] + 2'd1;
+    end
+  end
+
   // Window refill
   // A word leaves the window once all its entries are at or left of a0. We
   // register that decision, so a0 does not reach the 96 window enables. A
@@ -653,8 +672,22 @@ module change_engine (
   // compared with entries 3 and 7 beforehand, which keeps one word per cycle.
   // After a run the drop comes a cycle late, which is safe because a0 never
   // moves left within a line.
+  // The decision feeds the FIFO pop, the window's 96 enables, each of the
+  // three picks of the next window's last entries, and the place of the last
+  // even entry with the fill that the flags read. A single register drove
+  // them through twelve fan-out buffers ahead of the b1 and b2 compares, the
+  // chip's slowest path. Each of these six loads therefore has its own copy
+  // of the register, loaded with the same next state from its own value, and
+  // each copy is kept, so that synthesis does not merge them into one.
+  localparam int DROP_FIFO = 0;
+  localparam int DROP_WINDOW = 1;
+  localparam int DROP_PICK = 2;
+  localparam int DROP_PLACE = 5;
+  localparam int DROP_COPIES = 6;
+
+  logic [DROP_COPIES-1:0] drop_copy;
+  logic [DROP_COPIES-1:0] load_low_copy;
   logic       drop_word;
-  logic       load_low;
   logic [4:0] reach_low;
   logic [2:0] reach_high;
   logic       step_vertical;
@@ -670,7 +703,11 @@ module change_engine (
     assign reach_high[i] = target[i + 4] >= {1'b0, window[7]};
   end
 
-  assign load_low = !window_valid[0] || (drop_word && !window_valid[1]);
+  for (genvar c = 0; c < DROP_COPIES; c++) begin : g_load_low
+    assign load_low_copy[c] = !window_valid[0] || (drop_copy[c] && !window_valid[1]);
+  end
+
+  assign drop_word = drop_copy[DROP_FIFO];
   assign fifo_pop = fifo_ready && (!window_valid[1] || drop_word);
 
   // Entry 5 or later as b1 implies entry 3 at or left of a0 already
@@ -684,36 +721,53 @@ module change_engine (
                      (step_vertical && !head_delta[2] && b1_pick[7]) ||
                      (step_pass && b2_pick[7]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      drop_word <= 1'b0;
-    else if (line_reset || load_low)
-      drop_word <= 1'b0;
-    else if (drop_word)
-      drop_word <= past_high;
-    else
-      drop_word <= window_valid[0] && past_low;
+  for (genvar c = 0; c < DROP_COPIES; c++) begin : g_drop
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        drop_copy[c] <= 1'b0;
+      else if (line_reset || load_low_copy[c])
+        drop_copy[c] <= 1'b0;
+      else if (drop_copy[c])
+        drop_copy[c] <= past_high;
+      else
+        drop_copy[c] <= window_valid[0] && past_low;
+    end
   end
 
   // Next window
   // Every input here is a register, so the next window and its fill are
   // known early in the cycle.
+  // The window takes its copy of the drop decision. The flags below read
+  // the next fill from the copy of the place term (fill_place), which is
+  // the same value.
   logic [7:0][11:0] window_next;
   logic [1:0]       fill_next;
+  logic [1:0]       fill_place;
+
+  function automatic logic [1:0] next_fill(input logic [1:0] valid, input logic low, input logic drop,
+                                           input logic ready);
+    logic [1:0] fill;
+    fill = valid;
+    if (low)
+      fill[0] = ready;
+    else if (drop || !valid[1])
+      fill[1] = ready;
+    return fill;
+  endfunction
+
+  assign fill_next = next_fill(window_valid, load_low_copy[DROP_WINDOW], drop_copy[DROP_WINDOW], fifo_ready);
+  assign fill_place = next_fill(window_valid, load_low_copy[DROP_PLACE], drop_copy[DROP_PLACE], fifo_ready);
 
   always_comb begin
     window_next = window;
-    fill_next = window_valid;
-    if (load_low) begin
+    if (load_low_copy[DROP_WINDOW]) begin
       window_next[3:0] = fifo_out;
-      fill_next[0] = fifo_ready;
-    end else if (drop_word) begin
+    end else if (drop_copy[DROP_WINDOW]) begin
       window_next[3:0] = window[7:4];
       window_next[7:4] = fifo_out;
-      fill_next[1] = fifo_ready;
     end else if (!window_valid[1]) begin
       window_next[7:4] = fifo_out;
-      fill_next[1] = fifo_ready;
     end
   end
 
@@ -740,8 +794,8 @@ module change_engine (
   // We pick these entries straight from the FIFO word, the high word or the
   // low word, because going through window_next puts three muxes in front
   // of the compares.
-  logic        take_fifo;
-  logic        take_high;
+  logic [2:0]  take_fifo;
+  logic [2:0]  take_high;
   logic [11:0] last_even;
   logic [11:0] last_odd;
   logic [11:0] before_last_odd;
@@ -749,8 +803,13 @@ module change_engine (
   logic [11:0] hold_b2_entry;
   logic        line_start_next;
 
-  assign take_fifo = load_low || ((drop_word || !window_valid[1]) && fifo_ready);
-  assign take_high = !load_low && window_valid[1];
+  // Each pick reads its own copy of the drop decision: bit 0 picks the last
+  // even entry, bit 1 the last odd entry and bit 2 the odd entry before it.
+  for (genvar p = 0; p < 3; p++) begin : g_take
+    assign take_fifo[p] = load_low_copy[DROP_PICK + p] ||
+                          ((drop_copy[DROP_PICK + p] || !window_valid[1]) && fifo_ready);
+    assign take_high[p] = !load_low_copy[DROP_PICK + p] && window_valid[1];
+  end
 
   function automatic logic [11:0] next_last(input logic [11:0] fifo_entry, input logic [11:0] high_entry,
                                             input logic [11:0] low_entry, input logic from_fifo,
@@ -763,9 +822,10 @@ module change_engine (
       return low_entry;
   endfunction
 
-  assign last_even = next_last(fifo_out[24 +: 12], window[6], window[2], take_fifo, take_high);
-  assign last_odd = next_last(fifo_out[36 +: 12], window[7], window[3], take_fifo, take_high);
-  assign before_last_odd = next_last(fifo_out[12 +: 12], window[5], window[1], take_fifo, take_high);
+  assign last_even = next_last(fifo_word[pick_head[0]][24 +: 12], window[6], window[2], take_fifo[0], take_high[0]);
+  assign last_odd = next_last(fifo_word[pick_head[1]][36 +: 12], window[7], window[3], take_fifo[1], take_high[1]);
+  assign before_last_odd = next_last(fifo_word[pick_head[2]][12 +: 12], window[5], window[1], take_fifo[2],
+                                     take_high[2]);
   assign hold_b1_entry = colour ? last_odd : last_even;
   assign hold_b2_entry = colour ? before_last_odd : last_even;
 
@@ -825,7 +885,7 @@ module change_engine (
   logic [7:0] pass_b1;
   logic [7:0] pass_b2;
 
-  assign last_even_place = 4'd2 + (fill_next[1] ? 4'd4 : 4'd0) + (drop_word ? 4'd4 : 4'd0);
+  assign last_even_place = 4'd2 + (fill_place[1] ? 4'd4 : 4'd0) + (drop_copy[DROP_PLACE] ? 4'd4 : 4'd0);
 
   for (genvar m = 0; m < 8; m++) begin : g_pass_ready
     if (m % 2 == 0) begin : g_even
@@ -867,8 +927,8 @@ module change_engine (
       b1_ready <= 1'b0;
       b2_ready <= 1'b0;
     end else begin
-      b1_ready <= fill_next != 2'b00 && (line_start_next || cover_b1);
-      b2_ready <= fill_next != 2'b00 && (line_start_next || cover_b2);
+      b1_ready <= fill_place != 2'b00 && (line_start_next || cover_b1);
+      b2_ready <= fill_place != 2'b00 && (line_start_next || cover_b2);
     end
   end
 
