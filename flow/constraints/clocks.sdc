@@ -27,7 +27,11 @@ set_timing_derate -late 1.05
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 } else {
-  # Before the tree, out_clk still takes the delay of its register and pad,
-  # which the output data also sees.
-  set_propagated_clock [get_clocks out_clk]
+  # Before the tree, out_clk read no latency through its register and pad,
+  # while the output data carried 4.5 to 6.1 ns of pad delay into 10 pF, and
+  # the output ports read -2.0 ns (resize-01). out_clk takes the latency that
+  # the routed chip measures at the slow corner beyond the output registers'
+  # own clock: 8.37 ns at its pin against 3.90 ns at the registers (setup
+  # report of signoff-08). Sign-off reads propagated clocks only.
+  set_clock_latency 4.46 [get_clocks out_clk]
 }

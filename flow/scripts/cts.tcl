@@ -84,6 +84,13 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -distance_between_buffers 100 -balance_levels -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# Ungated head
+# The head stays a buf_2 through the tree builder, so that it is taken for a
+# branch of its own. Left so, it drove the ungated root's 308 fF at 0.98 ns of
+# slew and 0.76 ns of delay at the slow corner (signoff-08), so it now gets the
+# tree's root cell, and the branch balance below makes up the delay.
+[$block findInst $ungated_buffer] swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+
 # The tree's buffers are legalized before the branches are measured. With
 # one legalization after the balance chains, cells moved up to 225 um and
 # lane 1's branch came 0.67 ns late (RTL 99549fc).
