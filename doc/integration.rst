@@ -302,24 +302,85 @@ The abstract is written by OpenROAD (``write_abstract_lef``) and read back
 against the database, which must give the same size and the same pins. Its
 obstructions are the merged shapes on each layer.
 
-Each timing model comes from its own OpenROAD session, with one corner's
-Liberty, its SPEF and the function constraints, because a session with
-several corners loaded gives the fast model the slow corner's delays. The
-function constraints set an input edge and no driving cell. The slow corner
-takes the SPEF at 1.12 times the nominal capacitance, the typical corner the
-nominal SPEF and the fast corner 0.88 times. The SRAMs are characterized at
--55 C for the fast corner, where the cells and pads are at -40 C. Note that
-the models leave out two kinds of ports, which ``lib/*_ports.rpt`` covers
-instead. The bidirectional ``rx_data`` pins have no arcs, because the model
-writer takes only pure inputs and outputs. The output port (``out_data`` and
-its tags) has arcs only from ``tck`` (EXTEST), because its registers run on
-``core_clk_div2``, a clock generated inside the chip, and the model writer
-ties each arc to a clock's own pin. ``out_clk`` has arcs to itself for the
-same reason.
-
 Each mode's SDC is read on the final database and written back by OpenSTA
 as one file without sources, loops or variables. The reasons for the
 exceptions stay in the mode's own files in ``flow/constraints``.
+
+Timing model
+~~~~~~~~~~~~
+
+The Liberty models are written by OpenSTA (``write_timing_model``) from the
+func mode. Each corner's model comes from an OpenROAD session with that
+corner's Liberty, its SPEF and the func constraints and nothing else loaded,
+because a session with several corners gives the fast model the slow
+corner's delays. The slow corner takes the SPEF at 1.12 times the nominal
+capacitance, the typical corner the nominal SPEF and the fast corner 0.88
+times. The SRAMs are characterized at -55 C for the fast corner, where the
+cells and pads are at -40 C. The func constraints give the inputs a 0.3 ns
+edge and no driving cell, so no board driver is counted into the arcs. The
+models carry these arcs at every corner:
+
+=====================================  ===================  ==============================================
+pins                                   arcs                 related pin and edge
+=====================================  ===================  ==============================================
+``rx_data``, ``rx_valid``              setup and hold       ``rx_clk`` rising, and ``tck`` rising for the
+                                                            boundary register's capture
+``rx_stall``                           clock to output      ``rx_clk`` rising, ``tck`` rising (EXTEST)
+``out_data``, ``out_valid``,           clock to output      ``core_clk`` rising, ``tck`` rising (EXTEST)
+``out_header``, ``out_plane``,
+``out_band_last``
+``out_clk``                            clock to output      ``core_clk`` falling, ``tck`` rising (EXTEST)
+``spi_miso``                           clock to output      ``core_clk`` rising, ``tck`` rising (EXTEST)
+``out_stall``, ``spi_sck``,            setup                ``core_clk`` rising, ``tck`` rising
+``spi_cs_n``, ``spi_mosi``
+``rst_n``                              setup                ``core_clk``, ``rx_clk`` and ``tck`` rising
+``tms``, ``tdi``                       setup and hold       ``tck`` rising
+``trst_n``                             setup                ``tck`` rising and falling
+``tdo``                                clock to output      ``tck`` falling
+``core_clk``, ``rx_clk``, ``tck``      clock tree latency   minimum and maximum
+``test_mode``, ``scan_en``             none                 held by case analysis in every mode
+=====================================  ===================  ==============================================
+
+The model writer sets the port budgets, the board loads and the 5% derate
+aside, so the arcs are not derated, and each clock-to-output arc is a table
+over the pad's load (1 to 15 pF, 2 to 30 pF for ``out_clk``). A
+clock-to-output arc holds the latest arrival of its corner only, so hold at
+an output must be judged with the fast model. The model writer applies no
+path exception to these arcs, so the ``tck`` arcs of the function outputs
+(the EXTEST paths, false in func) stay in the model.
+
+The output registers run on ``core_clk_div2`` and take every second rising
+edge of ``core_clk``. Their arcs count from that edge, and the level above
+must time them as a two-cycle path or against ``out_clk``. For example, at
+the slow corner with 10 pF, ``out_data[3]`` changes 9.24 ns after its
+``core_clk`` rising edge, and ``out_clk`` rises 8.83 ns after the falling
+edge half a period earlier, so the data change 4.64 ns after ``out_clk``
+rises (4.37 ns typical, 4.21 ns fast).
+
+Two steps in ``flow/scripts/handoff_timing_model.tcl`` get these arcs past
+the model writer's limits. The writer takes only pure inputs and outputs and
+skips inout ports, so the model's session turns the ``rx_data`` pins into
+inputs before the timing graph is built. The database is never written, and
+the pins stay ``inout`` in the model. The writer also ties every arc to the
+launching clock's own pins, and ``core_clk_div2`` is defined on an internal
+buffer. The script therefore writes a second model in the same session, with
+the divided clock also named on the ``core_clk`` port and stopped there, and
+with ``out_clk`` as a plain output of its falling edge register. The output
+port's pins are taken from that model.
+
+Some arcs cannot be shown:
+
+- ``rx_data`` as outputs. They drive under EXTEST from ``tck`` registers,
+  and ``rx_data[15:8]`` drive as scan outputs in shift. A pin is either an
+  input or an output to the model writer, and the link budget is the input.
+- ``out_clk`` to the output port. No register of the output port is
+  clocked from ``out_clk``, so the writer finds no path between the two,
+  and the relation follows from the two ``core_clk`` arcs as in the example
+  above.
+
+``lib/*_ports.rpt`` gives the worst path at every port in the func mode,
+``rx_data`` in both directions included. It is written in a session of its
+own, with the pins as they are on the chip.
 
 Open items
 ----------

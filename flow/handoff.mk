@@ -69,11 +69,17 @@ $(HANDOFF_SPEF) &: $(HANDOFF_SOURCE) flow/scripts/handoff_extract.tcl flow/scrip
 	done
 	rmdir $(HANDOFF_DIR)/spef/work
 
-# Liberty at each corner, one session per corner
+# Liberty at each corner, with one corner loaded in each session
+# The port report and the model take a session each, because the model's
+# session turns the bidirectional link pins into inputs.
 $(HANDOFF_DIR)/lib/goldenrod_mmr_%.lib: $(HANDOFF_SOURCE) $(HANDOFF_SPEF) flow/scripts/handoff_timing_model.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_SDC_FILES)
 	mkdir -p $(@D) $(HANDOFF_DIR)/logs
 	HANDOFF_CORNER=$* HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF_DIR=$(HANDOFF_DIR)/spef \
-	  HANDOFF_SDC=$(abspath flow/constraints/func.sdc) HANDOFF_LIB=$@.tmp HANDOFF_PORTS=$(@D)/goldenrod_mmr_$*_ports.rpt \
+	  HANDOFF_SDC=$(abspath flow/constraints/func.sdc) HANDOFF_PORTS=$(@D)/goldenrod_mmr_$*_ports.rpt \
+	  $(HANDOFF_OPENROAD) flow/scripts/handoff_timing_model.tcl \
+	  > $(HANDOFF_DIR)/logs/timing_ports_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/timing_ports_$*.log; exit 1; }
+	HANDOFF_CORNER=$* HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF_DIR=$(HANDOFF_DIR)/spef \
+	  HANDOFF_SDC=$(abspath flow/constraints/func.sdc) HANDOFF_LIB=$@.tmp \
 	  $(HANDOFF_OPENROAD) flow/scripts/handoff_timing_model.tcl \
 	  > $(HANDOFF_DIR)/logs/timing_model_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/timing_model_$*.log; exit 1; }
 	mv $@.tmp $@
