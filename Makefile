@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 CONFIG := signoff/goldenrod.toml
 
-.PHONY: all cases rtl-check bench listed-misses early ci signoff model clean
+.PHONY: all cases rtl-check bench inside engine-proof fill-sweep early ci signoff model clean
 
 all: place
 
@@ -36,19 +36,33 @@ rtl-check:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# Known failing bench run, kept out of design.json because the sign-off's
-# coverage and mutants checks need every bench run to pass. The target
-# fails when the run passes or fails in any other way.
-MISS_PLUSARGS ?= +test=lines +case=dense_jumps
-listed-misses:
-	python3 tests/misses/listed_misses.py --plusargs "$(MISS_PLUSARGS)" --build build/miss
+# The bench runs again with checkers bound inside the design (engine flags,
+# lane clocks, fill queue), which the sign-off's bench may not do
+inside:
+	python3 tests/inside/run_inside.py --build build/inside --jobs 4
+
+# Proof of the engine's readiness flags and register copies, bounded (bmc)
+# and by induction (prove). Only PASS counts, so a timeout or an undecided
+# induction fails as well.
+ENGINE_PROOF_DIR := build/formal/engine_flags
+
+engine-proof:
+	mkdir -p build/formal
+	sby -f --sequential --prefix $(ENGINE_PROOF_DIR) tests/formal/engine_flags.sby
+	test "$$(cut -d ' ' -f 1 $(ENGINE_PROOF_DIR)_bmc/status)" = PASS
+	test "$$(cut -d ' ' -f 1 $(ENGINE_PROOF_DIR)_prove/status)" = PASS
+
+# Dense lines after 1 to 24 long jumps against the line bound (review
+# R17-6). It fails from 13 jumps on and stands in signoff/pending.
+fill-sweep: inside
+	python3 tests/sweeps/fill_jumps.py --bench build/inside/obj/bench --work build/sweeps/fill_jumps
 
 # Constraints and taps of the placed design
 early: place
 	signoff run $(CONFIG) --early build/flow/place/goldenrod_mmr.odb
 
 # What CI runs on every landing
-ci: rtl-check bench listed-misses place check-floorplan early
+ci: rtl-check bench inside engine-proof place check-floorplan early
 
 # Every level from a clean checkout to GDS, then the whole sign-off, the
 # MBIST drop variant and the netlist checks on the final netlist. Every step

@@ -75,6 +75,7 @@
       "+test=workload +case=workload",
       "+test=mixed +case=mixed",
       "+test=lines +case=lines",
+      "+test=lines +case=dense_jumps",
       "+test=errors +case=errors",
       "+test=errors +case=lane_change",
       "+test=link_rules",

@@ -608,6 +608,17 @@ def dense_jumps_case():
     return Case("dense_jumps", bands)
 
 
+def sparse_dense_case():
+    # A line that changes only in its last word leaves a 63-word fill range
+    # and its line entry in the expander's fill queue just as the next line,
+    # white to word 2 and then changing at every pixel, needs a range of its
+    # own. Each pair follows a white line, whose header the bound counts from.
+    lines = [(), (WIDTH - 2, WIDTH - 1), tuple(range(64, WIDTH))] * 2
+    bands = [good_band(0, 0, lines,
+                       note="a line changing only at 2,046 and 2,047, then one changing at every pixel from 64")]
+    return Case("sparse_dense", bands)
+
+
 def short_bands():
     rng = random.Random(500)
     bands = [good_band(plane, 1, texture(rng, 2, 30)) for plane in range(3)]
@@ -681,13 +692,14 @@ def main():
 
     makers = {"workload": workload_case, "short": short_cases, "lines": lines_case,
               "mixed": mixed_case, "errors": errors_case, "lane_change": lane_change_case,
-              "window": window_case, "left": left_case, "dense_jumps": dense_jumps_case}
+              "window": window_case, "left": left_case, "dense_jumps": dense_jumps_case,
+              "sparse_dense": sparse_dense_case}
     names = arguments.cases or list(makers)
     for name in names:
         made = makers[name]()
         for case in made if isinstance(made, list) else [made]:
             case.write(arguments.out)
-            if case.name in ("lines", "dense_jumps"):
+            if case.name in ("lines", "dense_jumps", "sparse_dense"):
                 bounds = [stats.bound for _, _, stats in case.output_lines]
                 (arguments.out / case.name / "bound.hex").write_text(hex_lines(bounds, 8))
             if case.outcome.band_error:

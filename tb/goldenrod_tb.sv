@@ -389,26 +389,103 @@ module goldenrod_tb;
       check_line_spacing(plane, line);
   endtask
 
-  // Header spacing against the decode bound, in core_clk cycles, within one band.
-  // Two out_clk cycles between lines and eight core_clk cycles of sampling are allowed for.
+  // Line bound against the headers, in core_clk cycles, within one band
+  // A header leaves after its line is written, so the engine had finished
+  // that line by then. We carry the engine's latest finish from line to line
+  // (the earlier of the carried time and the last header, plus the line's
+  // bound), so a line that the expander holds fails even when the header
+  // before it was late for the same reason. A line starts later only when it
+  // waits for the slot that the line four back frees at the end of its
+  // output. The header is due once the engine and the output port are both
+  // done with it. Two out_clk cycles between lines and eight core_clk cycles
+  // of sampling are allowed for. The first line of a band has no header to
+  // count from.
+  longint engine_done[4];
+  longint engine_from[4];
+  int     engine_from_line[4];
+  longint band_headers[4][$];
+  int     band_lines[4][$];
+  longint closest_margin;
+  string  closest_text;
+
   task automatic check_line_spacing(input int plane, input int line);
-    longint spacing;
     int output_time = 2 * (LINE_WORDS + 2);
-    int limit;
     int previous = last_header_line[plane];
+    int queued = band_headers[plane].size();
+    longint header = 2 * out_cycle_of_line;
+    longint previous_header = 2 * last_header_cycle[plane];
+    longint due;
+    longint from;
+    int from_line;
+    string text;
 
     last_header_line[plane] = line;
-    if (previous < 0 || line >= line_bounds.size())
+    if (previous < 0 || line >= line_bounds.size() ||
+        expect_words[line * LINE_WORDS][15:10] != expect_words[previous * LINE_WORDS][15:10]) begin
+      band_headers[plane] = '{header};
+      band_lines[plane] = '{line};
+      engine_done[plane] = header;
+      engine_from[plane] = header;
+      engine_from_line[plane] = line;
       return;
-    if (expect_words[line * LINE_WORDS][15:10] != expect_words[previous * LINE_WORDS][15:10])
-      return;
-    spacing = 2 * (out_cycle_of_line - last_header_cycle[plane]);
-    limit = (line_bounds[line] > output_time ? line_bounds[line] : output_time) + (planes_in_case - 1) * output_time + 8;
+    end
+
+    // Engine start
+    if (previous_header <= engine_done[plane]) begin
+      engine_done[plane] = previous_header;
+      engine_from[plane] = previous_header;
+      engine_from_line[plane] = previous;
+    end
+    if (queued >= 4 && band_headers[plane][queued - 4] + output_time > engine_done[plane]) begin
+      engine_done[plane] = band_headers[plane][queued - 4] + output_time;
+      engine_from[plane] = band_headers[plane][queued - 4];
+      engine_from_line[plane] = band_lines[plane][queued - 4];
+    end
+    engine_done[plane] += line_bounds[line];
+    band_headers[plane].push_back(header);
+    band_lines[plane].push_back(line);
+
+    // Header due
+    if (engine_done[plane] >= previous_header + output_time) begin
+      due = engine_done[plane];
+      from = engine_from[plane];
+      from_line = engine_from_line[plane];
+    end else begin
+      due = previous_header + output_time;
+      from = previous_header;
+      from_line = previous;
+    end
+    due += (planes_in_case - 1) * output_time + 8;
+
+    text = $sformatf("plane %0d line %0d: %0d cycles after the header of line %0d, bound %0d, limit %0d", plane,
+                     line, header - from, from_line, line_bounds[line], due - from);
     bound_checked++;
-    if (spacing > limit)
-      fail($sformatf("plane %0d line %0d: %0d cycles after the previous header, bound %0d, limit %0d", plane, line,
-                     spacing, line_bounds[line], limit));
+    if (closest_text == "" || due - header < closest_margin) begin
+      closest_margin = due - header;
+      closest_text = text;
+    end
+
+    // A late line counts the next one from its own header, so that it fails once
+    if (header > due) begin
+      fail(text);
+      engine_done[plane] = header;
+      engine_from[plane] = header;
+      engine_from_line[plane] = line;
+    end
   endtask
+
+  // Lines that follow a line of their own band, which the bound covers
+  function automatic int bound_lines();
+    int count = 0;
+    int band[4] = '{-1, -1, -1, -1};
+    for (int line = 0; line * LINE_WORDS < expect_words.size(); line++) begin
+      logic [19:0] word = expect_words[line * LINE_WORDS];
+      if (band[word[19:18]] == int'(word[15:10]))
+        count++;
+      band[word[19:18]] = int'(word[15:10]);
+    end
+    return count;
+  endfunction
 
   longint out_cycle_of_line;
 
@@ -472,6 +549,7 @@ module goldenrod_tb;
     line_buffer.delete();
     check_bounds = bounds;
     bound_checked = 0;
+    closest_text = "";
     for (int plane = 0; plane < 4; plane++) begin
       last_header_line[plane] = -1;
       last_header_cycle[plane] = 0;
@@ -881,9 +959,12 @@ module goldenrod_tb;
                       16'(band_error_lanes(expect_band_error) << 8), "STATUS after the case");
 
     if (bounds) begin
-      $display("line spacing checked on %0d lines", bound_checked);
-      if (bound_checked == 0 && line_bounds.size() > 0)
-        fail("no line spacing could be checked");
+      $display("line bound checked on %0d lines, closest %s", bound_checked, closest_text);
+      if (line_bounds.size() != case_counts[2])
+        fail($sformatf("%0d line bounds for %0d lines", line_bounds.size(), case_counts[2]));
+      if (bound_checked != bound_lines())
+        fail($sformatf("line bound checked on %0d lines, %0d follow a line of their band", bound_checked,
+                       bound_lines()));
     end
 
     if (expect_band_error != 0) begin
@@ -1012,6 +1093,62 @@ module goldenrod_tb;
     spi_expect(REG_LINES_OUT, 16'd39, "LINES_OUT after bands cut inside EOFB");
     spi_expect(REG_BANDS_DONE, 16'd3, "BANDS_DONE after bands cut inside EOFB");
     spi_expect_masked(REG_STATUS, 16'h0FFF, 16'h0501, "STATUS after bands cut inside EOFB");
+  endtask
+
+  // Codes at the edges of a line
+  // C, M, Y and K open together and sit in lanes 0 to 3. M opens its line
+  // with VR1 over the all-white reference, so a1 would be 2,049, and a V0
+  // follows. Y's data ends after an EOL and nine zeros, one bit short of a
+  // bad code, and its first pad bit is 1. K's line is one horizontal mode
+  // with the 1792 makeup code.
+  task automatic test_edge_codes();
+    link_words.delete();
+    expect_words.delete();
+
+    cut_payload = '{32'd4};
+    push_burst(2'd0, 1'b1, 1'b0, 6'd9, 2'd0);
+    cut_payload = '{32'd4};
+    push_burst(2'd1, 1'b1, 1'b0, 6'd10, 2'd0);
+    cut_payload = '{32'd5, 32'hFFFF_E002};
+    push_burst(2'd2, 1'b1, 1'b0, 6'd11, 2'd0);
+    cut_payload = '{32'd7};
+    push_burst(2'd3, 1'b1, 1'b0, 6'd12, 2'd0);
+
+    // M: VR1, V0, EOFB
+    cut_payload = '{32'h7001_0010};
+    push_burst(2'd1, 1'b0, 1'b1, 6'd10, 2'd0);
+
+    // C: V0, EOFB
+    cut_payload = '{32'h8008_0080};
+    push_burst(2'd0, 1'b0, 1'b1, 6'd9, 2'd0);
+
+    // Y: the rest of the nine zeros, then a pad byte of 80
+    cut_payload = '{32'h0080_0000};
+    push_burst(2'd2, 1'b0, 1'b1, 6'd11, 2'd3);
+
+    // K: horizontal mode with white 1792 + 0 and black 10, V0, EOFB
+    cut_payload = '{32'h2020_D424, 32'h0040_0400};
+    push_burst(2'd3, 1'b0, 1'b1, 6'd12, 2'd1);
+
+    push_white_lines(2'd0, 6'd9, 1, 1'b1);
+    push_white_lines(2'd2, 6'd11, 19, 1'b0);
+    expect_words.push_back({2'd3, 1'b1, 1'b1, 6'd12, 10'd0});
+    for (int k = 0; k < LINE_WORDS - 1; k++)
+      expect_words.push_back({2'd3, 1'b1, 1'b0, k == 112 ? 16'hFFC0 : 16'h0000});
+    case_counts = '{link_words.size(), expect_words.size(), 21, 0};
+    case_bands = count_bands();
+    $display("%0t ns: VR1 onto the line end, EOL and nine zeros, makeup 1792, in lanes 1 to 3", $time);
+
+    power_up();
+    check_case_registers_zero();
+    run_case(1'b0);
+    wait_quiet(2000.0);
+
+    spi_expect(REG_BAND_ERROR, 16'h0042, "BAND_ERROR after the edge codes");
+    spi_expect(REG_LINK_ERROR, 16'h0000, "LINK_ERROR after the edge codes");
+    spi_expect(REG_LINES_OUT, 16'd21, "LINES_OUT after the edge codes");
+    spi_expect(REG_BANDS_DONE, 16'd4, "BANDS_DONE after the edge codes");
+    spi_expect_masked(REG_STATUS, 16'h0FFF, 16'h0601, "STATUS after the edge codes");
   endtask
 
   task automatic test_workload(string figure);
@@ -1423,6 +1560,13 @@ module goldenrod_tb;
     #(500.0);
     spi_expect(REG_CTRL, 16'h0001, "CTRL after a RESET write in test mode");
     spi_expect_masked(REG_STATUS, 16'h0001, 16'h0001, "STATUS.LINK_EN after a RESET write in test mode");
+
+    // Shift setting with the link idle. scan_en opens every lane clock
+    // gate, which only tb/clock_check.sv can see at RTL.
+    scan_en = 1'b1;
+    #(1000.0);
+    scan_en = 1'b0;
+    #(100.0);
     test_mode = 1'b0;
     #(200.0);
     rx_upper_drive = 1'b1;
@@ -1788,6 +1932,36 @@ module goldenrod_tb;
     link_reset();
     spi_expect_masked(REG_STATUS, 16'h000F, 16'h0000, "STATUS after the link reset");
     output_closed = 1'b0;
+    load_case("short");
+    run_case(1'b0);
+  endtask
+
+  // rst_n in an MBIST run
+  // rst_n ends the run, and the start request, still high from its
+  // Update-DR, must not start another.
+  task automatic test_mbist_reset();
+    logic [159:0] status;
+    logic [159:0] captured;
+
+    wait_quiet(1000.0);
+    tap_instruction(IR_MBIST_CTRL);
+    tap_dr(1, 160'h1, captured);
+    #(500.0);
+    expect_stall_high = 1'b1;
+    expect_output_idle = 1'b1;
+    #(10000.0);
+    spi_expect_masked(REG_STATUS, 16'h000B, 16'h0008, "STATUS in an MBIST run before rst_n");
+    rst_n = 1'b0;
+    #(100.0);
+    rst_n = 1'b1;
+    #(300.0);
+    spi_expect(REG_STATUS, 16'h0000, "STATUS after rst_n in an MBIST run");
+    tap_instruction(IR_MBIST_STATUS);
+    mbist_status(status);
+    if (status[MBIST_LENGTH-1:0] !== '0)
+      fail($sformatf("MBIST_STATUS after rst_n in a run: %h", status[MBIST_LENGTH-1:0]));
+    expect_stall_high = 1'b0;
+    expect_output_idle = 1'b0;
     load_case("short");
     run_case(1'b0);
   endtask
@@ -2215,10 +2389,15 @@ module goldenrod_tb;
           test_decode("left", 1'b0);
           $display("%0t ns: a1 at a0 after VL1, output held", $time);
           test_decode("left", 1'b0, 40000.0);
+          test_edge_codes();
         end
       end
       "lines": begin
         test_decode(case_name, 1'b1);
+        if (case_name == "dense_jumps") begin
+          $display("%0t ns: a line that changes only in its last word, then a dense line", $time);
+          test_decode("sparse_dense", 1'b1);
+        end
         $display("%0t ns: V0 from the last window entry after a run, in lane 3", $time);
         test_decode("window", 1'b0);
       end
@@ -2236,8 +2415,10 @@ module goldenrod_tb;
         test_tap();
       "mbist":
         test_mbist();
-      "resets":
+      "resets": begin
         test_resets();
+        test_mbist_reset();
+      end
       "stall": begin
         stall_random = 1'b1;
         reaction_random = 1'b1;

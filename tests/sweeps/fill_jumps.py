@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+"""Line time and header spacing against the number of long jumps at a line's end."""
+
+import argparse
+import pathlib
+import re
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import gen_cases
+from t6 import WIDTH
+
+DENSE_START = 64
+DENSE_CHANGES = 190
+LAST_WORD = 63
+PERIOD_NS = 8.47
+
+
+# Case lines
+# A jumping line is sent twice after a white line. The first copy is coded in
+# horizontal mode, the second in V0 alone, so its jumps reach the expander one
+# per cycle and leave it no free port cycle. The dense line after it changes
+# at every second pixel from word 2 to the line end.
+
+def jump_line(jumps):
+    dense = list(range(DENSE_START, DENSE_START + 2 * DENSE_CHANGES, 2))
+    dense_word = dense[-1] // 32
+    span = LAST_WORD - dense_word
+    words = [dense_word + round((index + 1) * span / jumps) for index in range(jumps)]
+    if words[0] < dense_word + 2 or any(later - earlier < 2 for earlier, later in zip(words, words[1:])):
+        raise RuntimeError(f"{jumps} jumps do not all skip a word")
+    return tuple(dense + [32 * word + 5 for word in words])
+
+
+def dense_line():
+    return tuple(range(DENSE_START, WIDTH, 2))
+
+
+def sweep_case(jumps):
+    lines = [(), jump_line(jumps), jump_line(jumps), dense_line()] * 3
+    band = gen_cases.good_band(0, 0, lines, note=f"dense lines ending in {jumps} long jumps, each followed by a dense line")
+    return gen_cases.Case(f"fill_jumps_{jumps:02d}", [band])
+
+
+def write_case(case, cases):
+    case.write(cases)
+    bounds = [stats.bound for _, _, stats in case.output_lines]
+    (cases / case.name / "bound.hex").write_text(gen_cases.hex_lines(bounds, 8))
+
+
+# One run
+
+def run(bench, work, jumps, case):
+    command = [str(bench), "+test=lines", f"+case={case.name}", f"+period_ns={PERIOD_NS}", "+lane_lines"]
+    result = subprocess.run(command, cwd=work, capture_output=True, text=True, timeout=1800)
+    output = result.stdout + result.stderr
+    (work / f"{case.name}.log").write_text(output)
+    own = output.split("V0 from the last window entry")[0]
+
+    times = {int(line): (int(cycles), int(held))
+             for line, cycles, held in re.findall(r"lane line, lane 0: line (\d+), (\d+) cycles, held (\d+)", own)}
+    stats = next(iter(case.outcome.results.values())).stats
+
+    # Worst copy of each kind of line, by its margin to the bound
+    def worst(kind):
+        lines = [line for line in times if line % 4 == kind]
+        if not lines:
+            return None
+        line = max(lines, key=lambda line: times[line][0] - stats[line].bound)
+        return times[line][0], stats[line].tokens + 16, stats[line].extra_reads, times[line][1], times[line][0] <= stats[line].bound
+
+    closest = re.search(r"closest plane 0 line \d+: (\d+) cycles after the header of line \d+, bound \d+, limit (\d+)", own)
+    late = [line for line in own.splitlines() if "BENCH FAIL" in line and "cycles after the header" in line]
+    other = [line for line in output.splitlines()
+             if ("BENCH FAIL" in line or "%Error" in line) and "cycles after the header" not in line
+             and not re.match(r"BENCH FAIL \w+: \d+ errors", line)]
+    rows = [worst(1), worst(2), worst(3)]
+    passed = (result.returncode == 0 and len(times) == 11 and closest is not None and not late and not other
+              and all(row is not None and row[4] for row in rows))
+    dense_word = (DENSE_START + 2 * (DENSE_CHANGES - 1)) // 32
+    return jumps, (LAST_WORD - dense_word) / jumps, rows, closest, late, other, passed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--bench", type=pathlib.Path, default=ROOT / "build/inside/obj/bench",
+                        help="bench binary of tests/inside/run_inside.py")
+    parser.add_argument("--work", type=pathlib.Path, default=ROOT / "build/sweeps/fill_jumps")
+    parser.add_argument("--jumps", type=int, nargs=2, default=(1, 24), metavar=("FIRST", "LAST"))
+    parser.add_argument("--jobs", type=int, default=3)
+    arguments = parser.parse_args()
+
+    # The bench reads tests/cases/NAME below its working folder, so the scratch
+    # cases get a folder of their own and the lines run's window case a link.
+    work = arguments.work.resolve()
+    cases = work / "tests" / "cases"
+    cases.mkdir(parents=True, exist_ok=True)
+    window = cases / "window"
+    if not window.exists():
+        window.symlink_to(ROOT / "tests" / "cases" / "window")
+
+    made = []
+    for jumps in range(arguments.jumps[0], arguments.jumps[1] + 1):
+        case = sweep_case(jumps)
+        write_case(case, cases)
+        made.append((jumps, case))
+
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        results = list(pool.map(lambda item: run(arguments.bench.resolve(), work, *item), made))
+
+    # Per line: cycles between line events, tokens + 16, extra reads, cycles held
+    print(" k  words a jump  horizontal jumps   V0 jumps           dense line          header  limit  late  result")
+    first_fail = None
+    for jumps, spacing, rows, closest, late, other, passed in results:
+        if not passed and first_fail is None:
+            first_fail = jumps
+        cells = ["{:>4} {:>4} {} {:>2}".format(*row[:4]) if row else "   -" for row in rows]
+        header, limit = (closest.group(1), closest.group(2)) if closest else ("-", "-")
+        print(f"{jumps:2d}  {spacing:11.1f}  {cells[0]:17s}  {cells[1]:17s}  {cells[2]:18s}  {header:>6}  {limit:>5}  "
+              f"{len(late):4d}  {'pass' if passed else 'FAIL'}")
+        for line in other[:3]:
+            print(f"    {line}")
+    print(f"first failing k: {first_fail if first_fail is not None else 'none'}")
+    if len(results) != len(made) or first_fail is not None:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
