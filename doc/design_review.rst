@@ -13,7 +13,9 @@ the specification and the change, and S rows from the first whole sign-off
 and the testbench runs that followed it. D rows come from the same kind of
 review of the dispatcher's lane pick, which moved from the decision cycle to
 the copy cycle to take the lane clears off the path into the lane records
-(runs/rtl-dispatch-01).
+(runs/rtl-dispatch-01). R17 rows come from the same kind of review of the
+release 1.1 change set: the eight-entry fill queue, the registered lane clock
+request and the engine's kept register copies.
 
 .. list-table::
    :header-rows: 1
@@ -207,9 +209,15 @@ the copy cycle to take the lane clears off the path into the lane records
        line rises strictly, a valid high word implies a valid low word, and
        a dropped word lies at or left of a0, and nothing checks these.
      - minor
-     - None yet.
-     - open: a bench assertion comparing the flags with the same-cycle
-       formula, or a bounded proof of the two versions
+     - ``tb/engine_check.sv`` is bound into every lane's engine. Each cycle
+       it forms b1 and b2 readiness from the present window, a0 and colour,
+       compares them with b1_ready on vertical steps and b2_ready on pass
+       steps, and checks the three conditions and that the six drop_copy
+       registers agree. Cycles with a left error are left out.
+     - ``make inside`` on every bench run (runs/rtl-engine-flags-01); seen
+       to fail on a hand-made flag fault. Two further flag faults after a
+       pass or a vertical step pass the bench and only a bounded proof to
+       depth 32, run outside the repository, finds them
    * - E-6
      - Line k changes only at pixels 2,046 and 2,047, and line k+1 is white
        for 64 pixels, then changes at every pixel. Line k's fill range and
@@ -220,9 +228,10 @@ the copy cycle to take the lane clears off the path into the lane records
        changes plus 16. The 2,064-cycle worst line still holds. The old
        queue had the same depth.
      - moderate
-     - None yet. A three-entry ring removes the case in a cycle model, or
-       the cycle bound takes up to 62 cycles for such a line.
-     - open, the same cause as S-5
+     - The fill queue holds eight ranges, as for S-5, and the expander
+       never holds the engine on these lines.
+     - case ``sparse_dense`` in ``+test=lines +case=dense_jumps``: the
+       dense lines take 2,000 cycles against 2,029 (runs/rtl-fill-02)
    * - E-7
      - The specification's cell count, freeze commit and outline figures
        come from before the expander and aligner change, which adds about
@@ -277,9 +286,11 @@ the copy cycle to take the lane clears off the path into the lane records
        waits, so the next header leaves 304 to 322 cycles after the one
        before, 10 to 13 cycles over the limit of the line's bound.
      - moderate
-     - None yet. On such lines the expander's fill queue, not the engine,
-       sets the line time.
-     - ``make listed-misses`` on case ``dense_jumps`` (open)
+     - The fill queue holds eight ranges, so the jumps, the line end and the
+       next line's first range all fit, and the fills drain during the next
+       line.
+     - ``+test=lines +case=dense_jumps``: 274, 284 and 288 cycles against
+       294, 301 and 311 (runs/rtl-fill-02)
    * - S-6
      - The expander's staging registers, added with the staged writes, stand
        at the raster SRAM's pins and feed the lane clock gate's enable. The
@@ -345,3 +356,69 @@ the copy cycle to take the lane clears off the path into the lane records
      - The ECO stage puts a buf_4 beside every such register before it
        times anything (30 buffers on pass F).
      - clock checks of the sign-off timing (runs/eco-07)
+   * - R17-1
+     - The six drop_copy registers share reset, line reset and next-state
+       function, so they stay equal, but nothing checks it, and a plain
+       equivalence check will not match six registers to one.
+     - note
+     - Checked as an invariant, with the three pick_head copies against the
+       FIFO head.
+     - ``make engine-proof`` (k-induction, runs/rtl-engine-proof-01) and
+       ``tb/engine_check.sv`` in ``make inside``
+   * - R17-2
+     - The gain needs all six copies to survive flat synthesis, with the
+       keep attribute on the process only, and the comment named four load
+       groups for six copies.
+     - risk
+     - The comment names the six loads. The synthesized netlist holds all
+       48 copy flops (12 a lane).
+     - runs/rtl-drop-01 (netlist count and the flag paths by lane)
+   * - R17-3
+     - fill_next (window copy) and fill_place (place copy) are always equal
+       only through R17-1.
+     - note
+     - Asserted.
+     - ``make engine-proof``
+   * - R17-4
+     - The head line's plane and band are taken from the newest line push,
+       which is right only while every line of a band carries the band's
+       tag, and the expander does not check that.
+     - note
+     - Checked while the fill queue holds a range.
+     - ``tb/lane_check.sv`` in ``make inside`` (runs/rtl-lane-check-01)
+   * - R17-5
+     - The queue's count, any and full flags agree, and a push never meets
+       a full queue, but no assertion holds them, and the comment on head
+       and tail was stale.
+     - note
+     - The comment is corrected and the invariants are checked.
+     - ``tb/lane_check.sv`` in ``make inside`` (runs/rtl-lane-check-01)
+   * - R17-6
+     - Eight entries absorb a few long jumps, but the specification bounds
+       neither the jumps at a line's end nor the header timing that follows.
+     - risk
+     - A sweep of dense lines ending in 1 to 24 long jumps measures where
+       the queue stops absorbing them.
+     - runs/rtl-lane-check-01 (sweep)
+   * - R17-7
+     - The registered clock request is safe only while each staging register
+       is set in a cycle whose clock was already requested, and nothing
+       checks that.
+     - note
+     - staging_busy must imply the gate's enable, and each staging load
+       must come with busy.
+     - ``tb/lane_check.sv`` in ``make inside`` (runs/rtl-lane-check-01)
+   * - R17-8
+     - The request register runs on the ungated clock with inputs from the
+       lane's gated branch, so it shortens the gate's enable path only if it
+       is placed near the gate.
+     - risk
+     - Placement and routing of the frozen RTL.
+     - the enable paths of the tree and route stages (runs/droute-08)
+   * - R17-9
+     - The specification did not describe the change set: the clock
+       overrun of one cycle, the cell count and the freeze commit.
+     - note
+     - The clocks table, the expander section, the size table and the
+       freeze section name them.
+     - size check on 3b73795 (89,215 logic cells)

@@ -395,9 +395,11 @@ setup, function modes        -0.239 ns at the slow corner in func, mbist and tap
                              corners and in shift. In ``signoff/pending``. At the slow corner
                              the chip does not yet run at 118 MHz on that path; at the typical
                              corner it has 1.9 ns to spare
-line timing                  a dense line ending in three long jumps delays the next line's
-                             header by 10 to 13 cycles over its bound (listed miss). A fix
-                             for the next RTL freeze is on branch next/dense-jumps
+line timing                  in release 1.0, a dense line ending in three long jumps delays
+                             the next line's header by 10 to 13 cycles over its bound. The
+                             release 1.1 RTL (commit 3b73795) meets the bound there, and a
+                             dense line after 13 to 15 long jumps still takes 1 to 2 cycles
+                             over its own bound, with headers inside their limit
 release                      ``signoff run --release`` gives SIGNOFF FAIL on the setup row alone
                              (runs/release-01)
 ===========================  ====================================================================

@@ -1,7 +1,7 @@
 Goldenrod-MMR release 1.0
 =========================
 
-Release 1.0 is the design at commit 8723e66, tagged ``v1.0``. Its RTL is
+Release 1.0 is the design at commit 8723e66. Its RTL is
 frozen at commit 99549fc, and the flow, the ECO stage and the sign-off
 configuration are those of 8723e66. The chip is not signed off. One setup
 endpoint at the slow corner misses by 0.239 ns, and the release sign-off
@@ -40,7 +40,7 @@ pad list with its check, the scan chain list, and the scan and MBIST
 simulation results on the final netlist. The integration notes describe
 each of them.
 
-To rebuild them, clone the repository at ``v1.0`` with an empty ``build/``
+To rebuild them, clone the repository at commit 8723e66 with an empty ``build/``
 and run ``make signoff``. It builds every stage from synthesis to GDS (the
 ECO stage included), runs the sign-off, the MBIST drop variant and the
 netlist checks, and ends with ``make handoff``. It took 6 h 48 min on this

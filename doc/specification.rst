@@ -68,8 +68,10 @@ The chip synthesized whole comes to more than the units' sum. At the first
 RTL freeze it had 82,491 logic cells (sign-off size check, buffers and ties
 aside, runs/signoff-03), with the engine's flags computed a cycle ahead
 86,609, with the expander's staged writes and the aligner's new pick
-85,953, and with the dispatcher's lane pick in the copy cycle 86,018 (the
-same check on the current RTL, pass E). The flow synthesizes the chip
+85,953, with the dispatcher's lane pick in the copy cycle 86,018 (pass E),
+and with the expander's eight-entry fill queue, the registered lane clock
+request and the engine's kept register copies 89,215 (the same check on the
+current RTL, commit 3b73795). The flow synthesizes the chip
 flat with ABC's script for the 8.47 ns period, which duplicates logic on
 the long cones that the units' own runs did not time, and every flop that
 has no reset in the RTL takes a tie cell. The size check allows 1.5 times
@@ -83,7 +85,8 @@ units, measured        about 55,000
 chip, first freeze     82,491
 chip, engine flags     86,609
 chip, expander staged  85,953
-chip, current RTL      86,018
+chip, lane pick        86,018
+chip, current RTL      89,215
 size check ceiling     93,000
 =====================  ==========
 
@@ -183,6 +186,18 @@ has seen whether EOFB follows it, the expander pushes a line descriptor
 (plane, band, line number, last flag, slot) to the merger. At the band's end,
 good or not, it pushes a band-end marker.
 
+A change or pass that lands in the word being built or the next one is
+applied to that word. One that lands further on leaves the words in between
+as a fill range of one colour, and the line end leaves one up to word 63. The
+ranges wait in an eight-entry fill queue and are written one word per cycle
+whenever no change word needs the port, and a line's descriptor follows its
+last range. The depth comes from dense lines that end in a few long jumps.
+Such a line leaves about 40 fill words behind its dense part, in a range for
+each jump, one after the last change and the line end's own, and the next
+line's first change needs a range as well. With all of them queued, the fills
+are written in the free port cycles of the next line's dense part while the
+engine goes on.
+
 The expander decides each cycle whether the event at its head can be applied,
 and that decision drives the word being built, the fill queue, the event FIFO
 and the SRAM port. To keep it off the long wires, the word to be written goes
@@ -217,6 +232,14 @@ engine. A line costs it at most max(changes, 64) plus a few cycles, so it only
 limits sparse lines, which the output port limits anyway. Its staging
 registers add a cycle of latency to each word write and each descriptor, and
 nothing to this rate.
+
+This holds while the fill queue has room for the next range. On dense lines
+that end in up to ten long jumps the expander held the engine for at most 6
+cycles, which the line's 16 cycles of overhead absorb, because the engine
+itself used 6 of them. A line that changes only in its last word, followed
+by a line that is dense from word 2, is not held at all (review E-6). More
+jumps than the queue can take, with the next line needing a range at once,
+can still hold the engine longer.
 
 Decoding errors
 ~~~~~~~~~~~~~~~
@@ -302,7 +325,8 @@ clock          period      source and use
 core_clk       8.47 ns     south pad; balanced tree with one gated branch per
                            lane, SRAM clock pins early (see Budgets)
 lane clock n   8.47 ns     sg13g2_slgcp_1 on core_clk, enabled while lane n is
-                           busy, in a reset, during MBIST, and by ``scan_en``
+                           busy and one cycle after, in a reset, during MBIST,
+                           and by ``scan_en``
 core_clk_div2  16.94 ns    toggle register and buffer; output registers
 out_clk        16.94 ns    falling-edge register of core_clk, forwarded
 rx_clk         10 ns       west pad, from the sender; receiver and FIFO write
@@ -495,10 +519,18 @@ synchronizer (review P-2). It was frozen again at commit 8081fc4, whose
 expander stages its word writes and descriptor pushes and whose aligner
 takes its no-code pick from the decoder (the expander held the worst routed
 core_clk path at -1.13 ns, and the aligner's window loop -0.84 ns placed;
-runs/rtl-loops-01). It is frozen at commit 99549fc, whose dispatcher picks
+runs/rtl-loops-01). It was frozen at commit 99549fc, whose dispatcher picks
 a first burst's lane in the copy cycle (390 of the 409 endpoints that
 missed setup at sign-off ran from the lane clears through the pick into the
-lane records; runs/rtl-dispatch-01).
+lane records; runs/rtl-dispatch-01), and that RTL is release 1.0's.
+
+It is frozen at commit 3b73795 for release 1.1. The expander's fill queue
+holds eight ranges (reviews S-5 and E-6, runs/rtl-fill-01), the lane clock
+request from the expander's staging registers is registered before the
+gate (review S-6), and the engine keeps a copy of its drop decision for each
+group of loads and a copy of its FIFO head for each pick (the one setup
+endpoint that release 1.0 missed, drop_word to b2_ready, ran through twelve
+fan-out buffers on these registers; runs/rtl-drop-01).
 
 Implemented figures
 ~~~~~~~~~~~~~~~~~~~

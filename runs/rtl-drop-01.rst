@@ -64,9 +64,27 @@ Release 1.0's tree-stage margin of +0.056 ns ended at -0.239 ns at sign-off,
 so this change alone is not expected to close the endpoint. The routed and
 signed-off figures of this RTL are in the flow run that follows it.
 
-Not run
--------
+Next step, built to the tree only
+---------------------------------
 
-A copy of ``window_valid`` and ``fifo_count`` for each pick, which would take
-the rest of these buffers off the path, was built only up to the tree on a
-scratch copy of the repository.
+A scratch copy of the repository gave each drop copy its own kept copy of
+``window_valid`` and ``fifo_count`` as well, so that every pick and the place
+term read only registers of their own. Synthesis, placement and the tree ran
+with the same scripts. It is not on main, and it was not routed.
+
+============================  ==========  ==========  ==========  ==========
+database                      lane 0      lane 1      lane 2      lane 3
+============================  ==========  ==========  ==========  ==========
+copies, resize, b1/b2         +0.783 /    +0.963 /    +0.172 /    +0.407 /
+                              +0.715      +0.966      +0.164      +0.512
+copies, tree, b1/b2           +0.765 /    +0.933 /    +0.390 /    +0.387 /
+                              +0.656      +0.937      +0.382      +0.474
+============================  ==========  ==========  ==========  ==========
+
+The worst flag path then starts at the engine's ``state`` and ``a0``, 0.32
+ns better at the tree than on 3b73795. Both builds miss the lane 3 clock
+gate's enable at the tree stage (-0.604 ns on 3b73795, -1.007 ns here),
+through a nor4_2 and a nand4_1 that drive about 100 fF each at up to 1.9 ns
+of slew into the gate. The tree stage's timing repair left both cells as
+they were, and on release 1.0 the ECO stage's weak-driver buffers met this
+kind of path (runs/eco-07).
