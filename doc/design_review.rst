@@ -300,10 +300,11 @@ request and the engine's kept register copies.
      - moderate
      - A registered clock request covers the staging registers, since each
        is loaded only from state that requested the clock the cycle before.
-       The change passes the bench and mutants but is not placed yet.
-     - open: placement of the change (runs/groute-09). On pass F the gate
-       enable met after the ECO stage, with a buffer at a nand4_1 on the
-       path (runs/eco-07)
+       It is part of the release 1.1 RTL (commit 3b73795).
+     - the gating checks of the sign-off timing on release 1.1's final
+       database (runs/droute-08), met after the ECO stage buffered the weak
+       drivers that still reach the gates from the lane's other request
+       terms; ``tb/lane_check.sv`` checks the request (runs/rtl-lane-check-01)
    * - D-1
      - No lane is free in the copy cycle, so the pick falls back to lane 0.
        Lanes 0 and 2 were reset together and the plane's previous band was

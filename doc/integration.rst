@@ -394,7 +394,9 @@ setup, function modes        -0.239 ns at the slow corner in func, mbist and tap
                              lane 1's engine (drop_word to b2_ready); met at the typical and fast
                              corners and in shift. In ``signoff/pending``. At the slow corner
                              the chip does not yet run at 118 MHz on that path; at the typical
-                             corner it has 1.9 ns to spare
+                             corner it has 1.9 ns to spare. The release 1.1 RTL (commit
+                             3b73795) meets setup there on its first routed database
+                             (+0.014 ns, runs/droute-08), which has no closing run yet
 line timing                  in release 1.0, a dense line ending in three long jumps delays
                              the next line's header by 10 to 13 cycles over its bound. The
                              release 1.1 RTL (commit 3b73795) meets the bound there, and a

@@ -62,3 +62,4 @@ ci-08,placement (CI; commit cdfcfe9; exit 0 in 1624 s),not run,not run,not run,n
 signoff-08,closing make signoff from a clean clone of 8723e66 (SIGNOFF OPEN: 28 pass; setup open; netlist checks and hand-off pass),-0.239,not run,0.038,0,0,3491237
 rtl-fill-02,RTL bench (dense_jumps and sparse_dense join the bench; line bound carried across lines),not run,not run,not run,not run,not run,not run
 ci-09,placement (CI; commit 69305aa; exit 0 in 1765 s),not run,not run,not run,not run,not run,not run
+droute-08,final database and sign-off timing of the release 1.1 RTL (3b73795; flow 4b77c71; ECO stage; not a closing run),0.014,not run,0.015,0,0,not run

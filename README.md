@@ -14,66 +14,74 @@ pads, the central column of eight 512x64 SRAMs, the turned queue SRAM on
 the west edge, the raster SRAMs on the east edge and the empty northeast
 keep-out](runs/routed.png)
 
-The chip is not signed off. The closing `make signoff` (runs/signoff-08)
-ran from a clean clone of commit 8723e66 with `build/` empty, through every
-stage to GDS and the whole sign-off: SIGNOFF OPEN, with 28 checks
-passing. The one item open is a setup endpoint at the slow corner in
-lane 1's engine (-0.239 ns), which stands in `signoff/pending` with its
-cause and attempts. Everything else
-passes on the full-size chip: hold, slew, load and clock slew at every
-corner in every mode, the output ports, crossings, DRC with the kit's whole
-deck, LVS, equivalence, the gate-level runs, power, drop, the bench with
-coverage and mutants, and the netlist checks. `signoff run --release` on
-the same built files fails on the setup row alone (runs/release-01). The
-RTL is frozen at commit 99549fc (runs/rtl-dispatch-01), and release 1.0 is
-described in `doc/release.rst`.
+The chip is not signed off. Release 1.0 (commit 8723e66) is the last
+design with a closing run: `make signoff` from a clean clone (runs/signoff-08)
+gave SIGNOFF OPEN, with 28 checks passing and one setup endpoint at the slow
+corner in lane 1's engine open (-0.239 ns), and `signoff run --release` on
+the same files failed on that row alone (runs/release-01). Release 1.0 is
+described in `doc/release.rst`, and it stays buildable from its commit.
+
+Release 1.1 is in progress. Its RTL is frozen at commit 3b73795: the
+expander's fill queue holds eight ranges (reviews S-5 and E-6), the lane
+clock request from the expander's staging registers is registered (review
+S-6), and the engine keeps a copy of its drop decision and FIFO head for each
+group of loads (the endpoint that release 1.0 missed). Its bench, coverage,
+checkers inside the design, engine flag proof and placement pass, and its
+mutant draw over all modules stands open in `signoff/pending` with the reason
+for each survivor. Its first flow run, in the working checkout, routed it
+and passed the ECO stage, and the sign-off's timing checks on that final
+database meet setup and hold at every corner in every mode (setup +0.014 ns,
+hold +0.015 ns, runs/droute-08). DRC, LVS, power, the netlist checks and a
+closing run from a clean clone have not been run on release 1.1 yet.
 
 ## Targets
 
-Measured in the closing run (runs/signoff-08, commit 8723e66) unless the
-run column names another.
+Release 1.0's figures come from its closing run (runs/signoff-08, commit
+8723e66) unless its run column names another. The release 1.1 column gives
+what has been measured on the frozen RTL of commit 3b73795 so far, with the
+run that measured it.
 
-| target | required | measured | run |
-|---|---|---|---|
-| press throughput, dense halftone, four planes | at least 50,000 lines/s | 51,607 lines/s | signoff-08 (bench) |
-| press throughput, plane C at 1 bit per change and M, Y, K at 3 | at least 50,000 lines/s | 54,763 lines/s | signoff-08 (bench) |
-| setup in every mode, signed off | met at the slow, typical and fast corners | -0.239 ns at the slow corner in func, mbist and tap on 1 of 23,594 endpoints (lane 1's engine, drop_word to b2_ready); met at the typical and fast corners and in shift | signoff-08 |
-| hold in every mode, signed off | met | met at every corner, worst +0.038 ns | signoff-08 |
-| setup at the slow corner, placed, ideal clocks | worst slack no worse than -0.42 ns (5% of the period) | -1.55 ns (pass F); not met | runs/rtl-dispatch-01, runs/groute-09 |
-| recovery, removal, clock gating checks | met | met | signoff-08 |
-| output ports, every mode | met | met, rx_stall and the tap mode included | signoff-08 |
-| slew, capacitance, fanout | within Liberty's and the SDC's limits | met (37 of 37) | signoff-08 |
-| clock pin slew at the typical corner | at most 150 ps | met | signoff-08 |
-| global route | no overflow | 0 | runs/groute-10 (the closing run repeats it) |
-| detailed route | no violation | 0 violations and 0 antenna nets, also after the ECO stage's route of 642 nets | signoff-08, runs/eco-07 |
-| DRC | clean | clean: the kit's whole deck with density, in 9,871 s (979 Pad.fR markers where bond pads meet their I/O cells, inside the kit's cells, not counted) | signoff-08 |
-| LVS | clean | 29 of 29 | signoff-08 |
-| die | 10,500,000 to 10,530,000 um² (the frozen outline) | 3,242.6 um square, 10,514,455 um² | signoff-08 |
-| scan chains | 8, lengths within 1% | 8 chains of 1,351 to 1,357 flip-flops (0.44%), each from an rx_clk head, 8 lockup latches; every chain shifts its expected delay on the final netlist | `make scan-sim` in signoff-08 |
-| MBIST through the TAP on the netlist | March C- on 13 SRAMs within 50,000 cycles | 5,195 cycles on the final netlist, every macro passes; a stuck bit is reported at its macro (5) and address (347) | `make mbist-sim` in signoff-08 |
-| no unknown control output after reset | none | passes on the final netlist | `make xprop` in signoff-08 |
-| static IR drop per rail at the peak | at most 1.6% | 0.65% on VDD (7.79 mV) and 0.51% on VSS (6.08 mV); 0.56% and 0.42% on the MBIST workload | signoff-08 |
-| power on the dense-halftone workload | reported | 172.4 mW (MBIST workload 118.2 mW) | signoff-08 |
-| cells | planned 31,000; size check at most 93,000 logic cells | 86,018 logic cells | signoff-08 (size) |
-| mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 26 of 30, 15 of 20 | signoff-08 |
-| coverage | 90% of lines and branches | 98.5% of lines, 97.1% of branches | signoff-08 |
-| crossings | every crossing listed with its scheme | 17 of 17 | signoff-08 |
-| hand-off views | every view from the final database | every view built in 8 min 54 s; the abstract and pad list checks pass | `make handoff` in signoff-08 |
-| release sign-off | SIGNOFF PASS under `--release` | SIGNOFF FAIL on the open setup row alone, 29 checks pass | release-01 |
-| line timing on a dense line ending in long jumps | within the header-spacing bound | 10 to 13 cycles over on every following line (listed miss); a fix for the next RTL freeze passes on branch next/dense-jumps | `make listed-misses` |
-
+| target | required | release 1.0 | run | release 1.1 so far |
+|---|---|---|---|---|
+| press throughput, dense halftone, four planes | at least 50,000 lines/s | 51,607 lines/s | signoff-08 (bench) | 51,607 lines/s (ci-09) |
+| press throughput, plane C at 1 bit per change and M, Y, K at 3 | at least 50,000 lines/s | 54,763 lines/s | signoff-08 (bench) | 54,763 lines/s (ci-09) |
+| setup in every mode, signed off | met at the slow, typical and fast corners | -0.239 ns at the slow corner in func, mbist and tap on 1 of 23,594 endpoints (lane 1's engine, drop_word to b2_ready); met at the typical and fast corners and in shift | signoff-08 | met at every corner in every mode, worst +0.014 ns at the slow corner (lane 1's engine, window_valid to b2_ready), on the working build's final database (droute-08) |
+| hold in every mode, signed off | met | met at every corner, worst +0.038 ns | signoff-08 | met at every corner, worst +0.015 ns (droute-08) |
+| setup at the slow corner, placed, ideal clocks | worst slack no worse than -0.42 ns (5% of the period) | -1.55 ns (pass F); not met | runs/rtl-dispatch-01, runs/groute-09 | -0.330 ns (lane decoder), every group within the bar; met (droute-08) |
+| recovery, removal, clock gating checks | met | met | signoff-08 | met (droute-08) |
+| output ports, every mode | met | met, rx_stall and the tap mode included | signoff-08 | met, worst +0.097 ns at rx_stall (droute-08) |
+| slew, capacitance, fanout | within Liberty's and the SDC's limits | met (37 of 37) | signoff-08 | met (37 of 37, droute-08) |
+| clock pin slew at the typical corner | at most 150 ps | met | signoff-08 | met (clocks 47 of 47, droute-08) |
+| global route | no overflow | 0 | runs/groute-10 (the closing run repeats it) | 0 (droute-08) |
+| detailed route | no violation | 0 violations and 0 antenna nets, also after the ECO stage's route of 642 nets | signoff-08, runs/eco-07 | 0 violations and 0 antenna nets, also after the ECO stage's route of 540 nets (droute-08) |
+| DRC | clean | clean: the kit's whole deck with density, in 9,871 s (979 Pad.fR markers where bond pads meet their I/O cells, inside the kit's cells, not counted) | signoff-08 | not run |
+| LVS | clean | 29 of 29 | signoff-08 | not run |
+| die | 10,500,000 to 10,530,000 um² (the frozen outline) | 3,242.6 um square, 10,514,455 um² | signoff-08 | the same outline |
+| scan chains | 8, lengths within 1% | 8 chains of 1,351 to 1,357 flip-flops (0.44%), each from an rx_clk head, 8 lockup latches; every chain shifts its expected delay on the final netlist | `make scan-sim` in signoff-08 | 8 chains of 1,406 to 1,412 flip-flops (0.42%) at placement (ci-09); not simulated on a final netlist |
+| MBIST through the TAP on the netlist | March C- on 13 SRAMs within 50,000 cycles | 5,195 cycles on the final netlist, every macro passes; a stuck bit is reported at its macro (5) and address (347) | `make mbist-sim` in signoff-08 | not run |
+| no unknown control output after reset | none | passes on the final netlist | `make xprop` in signoff-08 | not run |
+| static IR drop per rail at the peak | at most 1.6% | 0.65% on VDD (7.79 mV) and 0.51% on VSS (6.08 mV); 0.56% and 0.42% on the MBIST workload | signoff-08 | not run |
+| power on the dense-halftone workload | reported | 172.4 mW (MBIST workload 118.2 mW) | signoff-08 | not run |
+| cells | planned 31,000; size check at most 93,000 logic cells | 86,018 logic cells | signoff-08 (size) | 89,215 logic cells (size check on 3b73795) |
+| mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 26 of 30, 15 of 20 | signoff-08 | 25 of 30 (open, see `signoff/pending`), 16 of 20 (ci-09) |
+| coverage | 90% of lines and branches | 98.5% of lines, 97.1% of branches | signoff-08 | 98.5% of lines, 97.2% of branches (ci-09) |
+| crossings | every crossing listed with its scheme | 17 of 17 | signoff-08 | 17 of 17 (droute-08) |
+| hand-off views | every view from the final database | every view built in 8 min 54 s; the abstract and pad list checks pass | `make handoff` in signoff-08 | Liberty models from the func mode, with rx_data and output port arcs (runs/handoff-03, on release 1.0's database) |
+| release sign-off | SIGNOFF PASS under `--release` | SIGNOFF FAIL on the open setup row alone, 29 checks pass | release-01 | not run |
+| line timing: a line takes at most its changes plus 16 cycles, each header within its bound | met on every line | 10 to 13 cycles over after a dense line ending in long jumps (listed miss) | `make listed-misses` | met in the bench: dense_jumps 274, 284 and 288 cycles against 294, 301 and 311, the E-6 case 2,000 against 2,029 (rtl-fill-02); 1 to 2 cycles over after 13 to 15 long jumps (`make fill-sweep`, in `signoff/pending`, rtl-lane-check-01) |
 
 ## Using the repository
 
 The project needs the installed tools of its machine: OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout, Python 3, the IHP SG13G2 kit (`$PDK_ROOT`) and the
+Icarus Verilog, SymbiYosys, KLayout, Python 3, the IHP SG13G2 kit (`$PDK_ROOT`) and the
 sign-off command `signoff`, which judges everything that the project builds.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the testbench, coverage and mutants on the RTL, the listed miss, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed design |
-| `make listed-misses` | runs `+test=lines +case=dense_jumps`, which the sign-off bench leaves out, on its own Verilator build of the testbench. It passes while the run fails on header spacing alone, and fails when the run passes or fails in any other way |
+| `make ci` | the test command: the testbench, coverage and mutants on the RTL, the bench again with the checkers inside the design, the engine flag proof, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed design |
+| `make inside` | every bench run of `design.json` again, built with the checkers that bind inside the design (engine flags, lane clocks, fill queue and clock request), which the sign-off's bench may not use; see `tb/README.rst` |
+| `make engine-proof` | the bounded and inductive proof of the engine's registered readiness flags against their same-cycle formula (SymbiYosys) |
 | `make cases` | regenerates the test inputs in `tests/cases` from the reference model |
 | `make model` | runs the Murphi models of the link protocol and the dispatcher's pipeline (needs the Debian package rumur; outside CI) |
 | `make xprop`, `make mbist-sim`, `make scan-sim` | the netlist checks that the sign-off command does not make |
