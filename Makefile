@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 CONFIG := signoff/goldenrod.toml
 
-.PHONY: all cases rtl-check bench inside engine-proof fill-sweep early ci signoff model clean
+.PHONY: all cases rtl-check bench inside engine-proof mutant-proofs fill-sweep early ci signoff model clean
 
 all: place
 
@@ -52,6 +52,25 @@ engine-proof:
 	test "$$(cut -d ' ' -f 1 $(ENGINE_PROOF_DIR)_bmc/status)" = PASS
 	test "$$(cut -d ' ' -f 1 $(ENGINE_PROOF_DIR)_prove/status)" = PASS
 
+# Two survivors of the sign-off's mutant draw change no output: the
+# dispatcher's header_last inverted after a header pop, and the engine's
+# token_ready taking a token in a line end cycle. Each proof has a bad
+# shadow as well, which must fail, and a cover that reaches the case.
+MUTANT_PROOF_DIR := build/formal/mutants
+MUTANT_PROOFS := header_last token_ready
+
+mutant-proofs:
+	mkdir -p $(MUTANT_PROOF_DIR)
+	for proof in $(MUTANT_PROOFS); do \
+	  sby -f --sequential --prefix $(MUTANT_PROOF_DIR)/$$proof tests/formal/$$proof.sby > $(MUTANT_PROOF_DIR)/$$proof.log 2>&1; \
+	  for task in prove reach bad; do \
+	    echo "$$proof $$task: $$(cat $(MUTANT_PROOF_DIR)/$${proof}_$$task/status 2>/dev/null || echo missing)"; \
+	  done; \
+	  test "$$(cut -d ' ' -f 1 $(MUTANT_PROOF_DIR)/$${proof}_prove/status)" = PASS || exit 1; \
+	  test "$$(cut -d ' ' -f 1 $(MUTANT_PROOF_DIR)/$${proof}_reach/status)" = PASS || exit 1; \
+	  test "$$(cut -d ' ' -f 1 $(MUTANT_PROOF_DIR)/$${proof}_bad/status)" = FAIL || exit 1; \
+	done
+
 # Dense lines after 1 to 24 long jumps against the line bound (review
 # R17-6). It fails from 13 jumps on and stands in signoff/pending.
 fill-sweep: inside
@@ -62,7 +81,7 @@ early: place
 	signoff run $(CONFIG) --early build/flow/place/goldenrod_mmr.odb
 
 # What CI runs on every landing
-ci: rtl-check bench inside engine-proof place check-floorplan early
+ci: rtl-check bench inside engine-proof mutant-proofs place check-floorplan early scan-gate-sim
 
 # Every level from a clean checkout to GDS, then the whole sign-off, the
 # MBIST drop variant and the netlist checks on the final netlist. Every step

@@ -271,6 +271,38 @@ def window_line(reference):
     return coder
 
 
+# Horizontal mode past the window
+
+# Place of a0 in its reference word, the two runs, and the code that follows
+PAST_WINDOW_STEPS = [(0, 1, 6, 0), (0, 2, 6, 1), (0, 3, 6, 0), (0, 4, 6, 2), (0, 5, 2, 0), (0, 6, 3, "P"),
+                     (0, 2, 8, 0), (1, 2, 3, 0), (1, 3, 4, 1), (1, 4, 4, "P"), (1, 1, 7, 0), (1, 6, 2, 2)]
+
+
+def past_window_line(reference):
+    """V0 steps over a line that changes at every pixel, broken by horizontal modes that run past the window.
+
+    Each horizontal mode starts at the first or second entry of a reference
+    word, in black or white, and ends on or past the last entry of b1's colour
+    in the word after it. The code that follows takes b1 or b2 from a third
+    word, which is not yet in the window.
+    """
+    coder = t6.LineCoder(reference)
+    for index, (offset, first_run, second_run, follower) in enumerate(PAST_WINDOW_STEPS):
+        start = 64 + 64 * index + offset
+        while coder.a0 < start:
+            coder.vertical(0)
+        if coder.a0 != start:
+            raise RuntimeError(f"past window: a0 {coder.a0}, expected {start}")
+        coder.horizontal(first_run, second_run)
+        if follower == "P":
+            coder.pass_mode()
+        else:
+            coder.vertical(follower)
+    while not coder.done:
+        coder.vertical(0)
+    return coder
+
+
 # A1 at a0 after a vertical code
 
 LEFT_REFERENCE = (90, 95, 101, 130)
@@ -660,8 +692,11 @@ def window_case():
     writer = t6.BandWriter()
     writer.add_line(every)
     writer.add_coded(window_line(every))
+    writer.add_line(every)
+    writer.add_coded(past_window_line(every))
     writer.add_eofb()
-    bands.append(chip.make_band(3, 0, writer, note="V0 after a run from the last entry of a word, then V, VR or pass"))
+    bands.append(chip.make_band(3, 0, writer, note="V0 after a run from the last entry of a word, then V, VR or "
+                                "pass, and runs that end past the window"))
     case = Case("window", bands)
     if case.outcome.lane_of[(3, 0, 0)] != 3:
         raise RuntimeError(f"window: K in lane {case.outcome.lane_of[(3, 0, 0)]}")

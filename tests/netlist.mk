@@ -38,7 +38,7 @@ define netsim_run
 	  grep -q "^$(1) \(PASS\|FAIL\)" $(2)/run.log || echo "$(1) FAIL: simulation ended without a result" >> $(2)/run.log
 endef
 
-.PHONY: xprop mbist-sim scan-sim netsim-models netsim-netlist netsim-clean
+.PHONY: xprop mbist-sim scan-sim scan-gate-sim netsim-models netsim-netlist netsim-clean
 
 netsim-netlist:
 	@test -f $(NETLIST) || { echo "NETSIM FAIL: netlist $(NETLIST) not found"; exit 1; }
@@ -85,6 +85,26 @@ scan-sim: netsim-netlist netsim-models
 	$(call netsim_run,SCAN SHIFT,$(NETSIM_DIR)/scan,+cycles=$$(python3 tests/netlist/scan_report.py cycles $(CHAINS)))
 	@grep "^SCAN" $(NETSIM_DIR)/scan/run.log
 	@python3 tests/netlist/scan_report.py report $(CHAINS) $(NETSIM_DIR)/scan/run.log
+
+# Mutant 24 of the sign-off draw holds a lane clock gate's SCE at 0, which
+# only the netlist's chains can show. The shift passes on the netlist and
+# must fail on a copy with that pin tied, in every chain through the gate.
+SCAN_GATE ?= u_core.g_lane[2].u_clock_gate.u_cell
+SCAN_GATE_VALUE ?= 0
+
+scan-gate-sim: NETLIST = $(SCAN_NETLIST)
+scan-gate-sim: scan-sim
+	mkdir -p $(NETSIM_DIR)/scan_gate
+	python3 tests/netlist/sim_models.py tie $(NETSIM_DIR)/scan_gate --netlist $(NETLIST) \
+	  --netlist-out $(NETSIM_DIR)/scan_gate/netlist.v --instance '$(SCAN_GATE)' --pin SCE --value $(SCAN_GATE_VALUE)
+	$(call netsim_compile,SCAN,scan_tb,$(NETSIM_DIR)/scan_gate,tests/netlist/scan_tb.sv $(NETSIM_DIR)/scan_gate/netlist.v $(NETSIM_CELLS))
+	$(call netsim_run,SCAN SHIFT,$(NETSIM_DIR)/scan_gate,+cycles=$$(python3 tests/netlist/scan_report.py cycles $(CHAINS)))
+	@grep "^SCAN" $(NETSIM_DIR)/scan_gate/run.log
+	@if grep -q "^SCAN SHIFT FAIL: [1-9]" $(NETSIM_DIR)/scan_gate/run.log; then \
+	  echo "SCAN-GATE PASS: SCE of $(SCAN_GATE) at $(SCAN_GATE_VALUE) breaks the shift"; \
+	else \
+	  echo "SCAN-GATE FAIL: the shift does not see SCE of $(SCAN_GATE) at $(SCAN_GATE_VALUE)"; exit 1; \
+	fi
 
 netsim-clean:
 	rm -rf $(NETSIM_DIR)

@@ -127,6 +127,31 @@ def write_fault(args):
           f"in bit {args.bit} of address {args.address}")
 
 
+def write_tie(args):
+    # One pin of one instance is tied to a constant, as a mutant of the
+    # netlist that only the netlist's own tests can see
+    netlist = read(args.netlist)
+    instance_line = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\S+)\s*\(", re.M)
+    found = [m for m in instance_line.finditer(netlist) if plain_name(m.group(2)) == args.instance]
+    if len(found) != 1:
+        fail(f"found {len(found)} instances named {args.instance} in {args.netlist}")
+    start = found[0].end()
+    end = netlist.find(");", start)
+    if end < 0:
+        fail(f"no end to the connections of {args.instance}")
+    connections = netlist[start:end]
+    pin = re.compile(rf"\.{args.pin}\s*\(([^()]*)\)")
+    pins = list(pin.finditer(connections))
+    if len(pins) != 1:
+        fail(f"found {len(pins)} connections of pin {args.pin} on {args.instance}")
+    net = pins[0].group(1).strip()
+    tied = pin.sub(f".{args.pin}(1'b{args.value})", connections)
+    with open(args.netlist_out, "w") as handle:
+        handle.write(netlist[:start] + tied + netlist[end:])
+    print(f"sim_models: {args.instance} ({found[0].group(1)}) pin {args.pin} tied to {args.value}, "
+          f"was {net}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -140,11 +165,20 @@ def main():
     fault.add_argument("--address", type=int, required=True)
     fault.add_argument("--bit", type=int, required=True)
     fault.add_argument("--value", type=int, choices=(0, 1), required=True)
+    tie = commands.add_parser("tie")
+    tie.add_argument("out_dir")
+    tie.add_argument("--netlist", required=True)
+    tie.add_argument("--netlist-out", required=True)
+    tie.add_argument("--instance", required=True)
+    tie.add_argument("--pin", required=True)
+    tie.add_argument("--value", type=int, choices=(0, 1), required=True)
     args = parser.parse_args()
 
     os.makedirs(args.out_dir, exist_ok=True)
     if args.command == "cells":
         write_cells(args.out_dir)
+    elif args.command == "tie":
+        write_tie(args)
     else:
         write_fault(args)
 
