@@ -63,3 +63,5 @@ signoff-08,closing make signoff from a clean clone of 8723e66 (SIGNOFF OPEN: 28 
 rtl-fill-02,RTL bench (dense_jumps and sparse_dense join the bench; line bound carried across lines),not run,not run,not run,not run,not run,not run
 ci-09,placement (CI; commit 69305aa; exit 0 in 1765 s),not run,not run,not run,not run,not run,not run
 droute-08,final database and sign-off timing of the release 1.1 RTL (3b73795; flow 4b77c71; ECO stage; not a closing run),0.014,not run,0.015,0,0,not run
+mutants-03,RTL bench and mutants (28aba39: window case past the window; make mutant-proofs; make scan-gate-sim; all 26 of 30),not run,not run,not run,not run,not run,not run
+ports-01,output port timing of droute-08's ECO database in one- and two-corner sessions (two-corner capture path takes fast delays),-1.453 (two corners) / +3.319 (slow alone),not run,not run,not run,not run,not run

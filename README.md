@@ -27,8 +27,9 @@ clock request from the expander's staging registers is registered (review
 S-6), and the engine keeps a copy of its drop decision and FIFO head for each
 group of loads (the endpoint that release 1.0 missed). Its bench, coverage,
 checkers inside the design, engine flag proof and placement pass, and its
-mutant draw over all modules stands open in `signoff/pending` with the reason
-for each survivor. Its first flow run, in the working checkout, routed it
+mutant draws pass (26 of 30 over all modules and 16 of 20 in control logic,
+runs/mutants-03), with proofs of two survivors and a netlist check of a
+third in CI. Its first flow run, in the working checkout, routed it
 and passed the ECO stage, and the sign-off's timing checks on that final
 database meet setup and hold at every corner in every mode (setup +0.014 ns,
 hold +0.015 ns, runs/droute-08). DRC, LVS, power, the netlist checks and a
@@ -63,8 +64,8 @@ run that measured it.
 | static IR drop per rail at the peak | at most 1.6% | 0.65% on VDD (7.79 mV) and 0.51% on VSS (6.08 mV); 0.56% and 0.42% on the MBIST workload | signoff-08 | not run |
 | power on the dense-halftone workload | reported | 172.4 mW (MBIST workload 118.2 mW) | signoff-08 | not run |
 | cells | planned 31,000; size check at most 93,000 logic cells | 86,018 logic cells | signoff-08 (size) | 89,215 logic cells (size check on 3b73795) |
-| mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 26 of 30, 15 of 20 | signoff-08 | 25 of 30 (open, see `signoff/pending`), 16 of 20 (ci-09) |
-| coverage | 90% of lines and branches | 98.5% of lines, 97.1% of branches | signoff-08 | 98.5% of lines, 97.2% of branches (ci-09) |
+| mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 26 of 30, 15 of 20 | signoff-08 | 26 of 30, 16 of 20 (mutants-03, commit 28aba39) |
+| coverage | 90% of lines and branches | 98.5% of lines, 97.1% of branches | signoff-08 | 98.5% of lines, 97.2% of branches (mutants-03) |
 | crossings | every crossing listed with its scheme | 17 of 17 | signoff-08 | 17 of 17 (droute-08) |
 | hand-off views | every view from the final database | every view built in 8 min 54 s; the abstract and pad list checks pass | `make handoff` in signoff-08 | Liberty models from the func mode, with rx_data and output port arcs (runs/handoff-03, on release 1.0's database) |
 | release sign-off | SIGNOFF PASS under `--release` | SIGNOFF FAIL on the open setup row alone, 29 checks pass | release-01 | not run |
@@ -79,9 +80,11 @@ sign-off command `signoff`, which judges everything that the project builds.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the testbench, coverage and mutants on the RTL, the bench again with the checkers inside the design, the engine flag proof, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed design |
+| `make ci` | the test command: the testbench, coverage and mutants on the RTL, the bench again with the checkers inside the design, the engine flag proof and the mutant proofs, the flow through placement, the floorplan and scan check, `signoff run --early` on the placed design, and the scan shift with a lane clock gate's test enable tied low |
 | `make inside` | every bench run of `design.json` again, built with the checkers that bind inside the design (engine flags, lane clocks, fill queue and clock request), which the sign-off's bench may not use; see `tb/README.rst` |
 | `make engine-proof` | the bounded and inductive proof of the engine's registered readiness flags against their same-cycle formula (SymbiYosys) |
+| `make mutant-proofs` | proofs that two survivors of the sign-off's mutant draw change no output (the dispatcher's `header_last`, the engine's `token_ready`), each with a bad shadow that must fail (SymbiYosys) |
+| `make scan-gate-sim` | the scan shift on the placed netlist, then on a copy with SCE of lane 2's clock gate tied low, where it must fail (mutant 24) |
 | `make cases` | regenerates the test inputs in `tests/cases` from the reference model |
 | `make model` | runs the Murphi models of the link protocol and the dispatcher's pipeline (needs the Debian package rumur; outside CI) |
 | `make xprop`, `make mbist-sim`, `make scan-sim` | the netlist checks that the sign-off command does not make |
