@@ -84,8 +84,9 @@ taking the inverse of its next value) shows that the mutant's register
 equals ``header_last`` whenever ``go`` is high and in DECIDE, and differs
 from it in DECODE. Every read of ``header_last`` is under ``go``: the plane
 and lane tables, ``record_close``, and the lane's ``record_closed``, which
-``dispatch_lane`` samples only on ``record_push``. The queue SRAM's read
-data is free in the proof.
+``dispatch_lane`` samples only on ``record_push``. The proof reads the
+real queue wrapper and its collar, with the kit's macro taken out, so that
+the queue's read data is free in every cycle.
 
 ``tests/formal/token_ready.sv`` (the control mutant on the engine's
 ``token_ready`` without ``state != STATE_LINE_END``) marks the spare and the
@@ -99,12 +100,12 @@ on inspection (runs/mutants-02).
 .. code-block:: text
 
    make mutant-proofs
-   header_last prove: PASS 0 3
-   header_last reach: PASS 0 4      (go with header_last set, step 4)
-   header_last bad: FAIL 2 5        (DECODE assertion, step 2)
-   token_ready prove: PASS 0 3
-   token_ready reach: PASS 0 5      (covers at steps 5 and 7)
-   token_ready bad: FAIL 2 5
+   header_last prove: PASS 0 1
+   header_last reach: PASS 0 1      (go with header_last set, step 4)
+   header_last bad: FAIL 2 1        (DECODE assertion, step 2)
+   token_ready prove: PASS 0 1
+   token_ready reach: PASS 0 1      (covers at steps 5 and 7)
+   token_ready bad: FAIL 2 0
 
 Seen to fail: with ``header_last <= !fifo_rdata[24]`` in a copy of the RTL,
 the ``header_last`` proof fails and the target stops with an error::
