@@ -65,3 +65,4 @@ ci-09,placement (CI; commit 69305aa; exit 0 in 1765 s),not run,not run,not run,n
 droute-08,final database and sign-off timing of the release 1.1 RTL (3b73795; flow 4b77c71; ECO stage; not a closing run),0.014,not run,0.015,0,0,not run
 mutants-03,RTL bench and mutants (28aba39: window case past the window; make mutant-proofs; make scan-gate-sim; all 26 of 30),not run,not run,not run,not run,not run,not run
 ports-01,output port timing of droute-08's ECO database in one- and two-corner sessions (two-corner capture path takes fast delays),-1.453 (two corners) / +3.319 (slow alone),not run,not run,not run,not run,not run
+ci-10,placement (CI; commit 3394894; exit 0 in 2690 s on three cores),not run,not run,not run,not run,not run,not run
