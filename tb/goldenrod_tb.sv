@@ -1562,7 +1562,9 @@ module goldenrod_tb;
     spi_expect_masked(REG_STATUS, 16'h0001, 16'h0001, "STATUS.LINK_EN after a RESET write in test mode");
 
     // Shift setting with the link idle. scan_en opens every lane clock
-    // gate, which only tb/clock_check.sv can see at RTL.
+    // gate, which only tb/clock_check.sv can see at RTL. On the netlist the
+    // chains shift and every flop loses its state, so rst_n follows, as it
+    // does after a scan test.
     scan_en = 1'b1;
     #(1000.0);
     scan_en = 1'b0;
@@ -1570,6 +1572,11 @@ module goldenrod_tb;
     test_mode = 1'b0;
     #(200.0);
     rx_upper_drive = 1'b1;
+    rst_n = 1'b0;
+    #(100.0);
+    rst_n = 1'b1;
+    #(300.0);
+    link_enable();
     spi_write(REG_RESET, 16'h0001);
     #(500.0);
     spi_expect(REG_CTRL, 16'h0000, "CTRL after a RESET write in function");
