@@ -66,3 +66,4 @@ droute-08,final database and sign-off timing of the release 1.1 RTL (3b73795; fl
 mutants-03,RTL bench and mutants (28aba39: window case past the window; make mutant-proofs; make scan-gate-sim; all 26 of 30),not run,not run,not run,not run,not run,not run
 ports-01,output port timing of droute-08's ECO database in one- and two-corner sessions (two-corner capture path takes fast delays),-1.453 (two corners) / +3.319 (slow alone),not run,not run,not run,not run,not run
 ci-10,placement (CI; commit 3394894; exit 0 in 2690 s on three cores),not run,not run,not run,not run,not run,not run
+gatesim-01,gate-level spi run on the closing run's final netlist with the bench fix (0669e76): BENCH PASS from seeds 1 to 3 and all ones,not run,not run,not run,not run,not run,not run
