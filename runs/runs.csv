@@ -67,3 +67,4 @@ mutants-03,RTL bench and mutants (28aba39: window case past the window; make mut
 ports-01,output port timing of droute-08's ECO database in one- and two-corner sessions (two-corner capture path takes fast delays),-1.453 (two corners) / +3.319 (slow alone),not run,not run,not run,not run,not run
 ci-10,placement (CI; commit 3394894; exit 0 in 2690 s on three cores),not run,not run,not run,not run,not run,not run
 gatesim-01,gate-level spi run on the closing run's final netlist with the bench fix (0669e76): BENCH PASS from seeds 1 to 3 and all ones,not run,not run,not run,not run,not run,not run
+signoff-09,closing make signoff from a clean clone of f2e92a0 (SIGNOFF FAIL: 27 pass; gatesim final/test=spi fails (bench defect, fixed in 0669e76); mutants open 25 of 30),0.014,not run,0.015,0,0,3549328
