@@ -10,12 +10,11 @@ integration, package, board and test teams need. The pins and registers
 themselves are defined in the interface document, and the design in the
 specification.
 
-The figures below come from the closing run (runs/signoff-08, a clean
-``make signoff`` of commit 8723e66): the final database of the frozen RTL
-(99549fc), its sign-off, the MBIST drop variant, the netlist simulations on
-its final netlist and the hand-off built from it. Its final database is the
-one of runs/signoff-07 and runs/handoff-02, which are named where they give
-more detail. Older runs are named where a figure comes from one.
+The figures below come from release 1.1's closing run (runs/signoff-09, a
+clean ``make signoff`` of commit f2e92a0): the final database of the frozen
+RTL (3b73795), its sign-off, the MBIST drop variant, the netlist simulations
+on its final netlist and the hand-off built from it. Older runs are named
+where a figure comes from one.
 
 Pads
 ----
@@ -168,7 +167,7 @@ hold, so the board needs no close matching of the output traces.
 ``out_clk`` comes from a register on the falling edge of ``core_clk``.
 
 ``rx_stall`` meets its budget at every corner in the function modes, so
-the sender sees it at least 3.0 ns before its edge (runs/signoff-08). In
+the sender sees it at least 3.0 ns before its edge (runs/signoff-09). In
 the tap mode the tester samples ``rx_stall`` and ``spi_miso`` on TCK, like
 the other EXTEST outputs.
 
@@ -182,15 +181,15 @@ command's power and IR checks.
 ======================================  ==========  ==========  ==========  ====================
 workload                                power       drop VDD    drop VSS    run
 ======================================  ==========  ==========  ==========  ====================
-dense halftone on all lanes, output     172.4 mW    0.65%       0.51%       runs/signoff-08
-streaming (the peak)                                (7.79 mV)   (6.08 mV)
-MBIST, all 13 SRAMs every cycle         118.2 mW    0.56%       0.42%       runs/signoff-08
-                                                    (6.75 mV)   (5.09 mV)
+dense halftone on all lanes, output     175.5 mW    0.63%       0.51%       runs/signoff-09
+streaming (the peak)                                (7.59 mV)   (6.15 mV)
+MBIST, all 13 SRAMs every cycle         120.4 mW    0.56%       0.43%       runs/signoff-09
+                                                    (6.72 mV)   (5.21 mV)
 ======================================  ==========  ==========  ==========  ====================
 
 The chip is flat, so the whole 1.6% is its own. A package or board that
 adds drop ahead of the pads must take its share from the margin between
-0.65% and 1.6%.
+0.63% and 1.6%.
 
 Scan test
 ---------
@@ -211,29 +210,29 @@ The scan test shifts eight chains through the link pads. Chain n enters on
 The chains come from the flow's chain list (``scan_chains.txt`` in the
 hand-off). Every chain starts on an rx_clk flop and passes once into
 core_clk through a lockup latch. ``make scan-sim`` on the final netlist of
-the closing run measured (runs/handoff-02):
+the closing run measured (runs/signoff-09):
 
 =====  ============  ==========  =============  ===========  ============
 chain  scan in       flops       lockup latch   falling      shift delay
 =====  ============  ==========  =============  ===========  ============
-0      rx_data[0]    1,357       1              0            1,357
-1      rx_data[1]    1,356       1              0            1,356
-2      rx_data[2]    1,355       1              0            1,355
-3      rx_data[3]    1,355       1              0            1,355
-4      rx_data[4]    1,357       1              1            1,356
-5      rx_data[5]    1,356       1              0            1,356
-6      rx_data[6]    1,356       1              0            1,356
-7      rx_data[7]    1,351       1              0            1,351
+0      rx_data[0]    1,412       1              0            1,412
+1      rx_data[1]    1,410       1              0            1,410
+2      rx_data[2]    1,411       1              0            1,411
+3      rx_data[3]    1,410       1              0            1,410
+4      rx_data[4]    1,412       1              1            1,411
+5      rx_data[5]    1,411       1              0            1,411
+6      rx_data[6]    1,411       1              0            1,411
+7      rx_data[7]    1,406       1              0            1,406
 =====  ============  ==========  =============  ===========  ============
 
 Chain 4 holds the falling-edge register that makes ``out_clk``, so it shifts
-in one cycle less than its length. The simulation shifts 1,549 cycles of
+in one cycle less than its length. The simulation shifts 1,604 cycles of
 0011 0101 followed by a random tail into every chain, drives the scan inputs
 10 ns after each rising edge and finds every chain's pattern at exactly its
 expected delay. No capture patterns (ATPG) have been made.
 
 Hold in shift is met at every corner in the sign-off timing of the shift
-mode (runs/signoff-08), with the scan inputs changed at any time
+mode (runs/signoff-09), with the scan inputs changed at any time
 after the rising edge within their budget.
 
 MBIST
@@ -352,10 +351,10 @@ path exception to these arcs, so the ``tck`` arcs of the function outputs
 The output registers run on ``core_clk_div2`` and take every second rising
 edge of ``core_clk``. Their arcs count from that edge, and the level above
 must time them as a two-cycle path or against ``out_clk``. For example, at
-the slow corner with 10 pF, ``out_data[3]`` changes 9.24 ns after its
-``core_clk`` rising edge, and ``out_clk`` rises 8.83 ns after the falling
-edge half a period earlier, so the data change 4.64 ns after ``out_clk``
-rises (4.37 ns typical, 4.21 ns fast).
+the slow corner with 10 pF, ``out_data[3]`` changes 8.90 ns after its
+``core_clk`` rising edge, and ``out_clk`` rises 8.62 ns after the falling
+edge half a period earlier, so the data change 4.51 ns after ``out_clk``
+rises (4.30 ns typical, 4.22 ns fast).
 
 Two steps in ``flow/scripts/handoff_timing_model.tcl`` get these arcs past
 the model writer's limits. The writer takes only pure inputs and outputs and
@@ -385,28 +384,28 @@ own, with the pins as they are on the chip.
 Open items
 ----------
 
-The chip is not signed off. These items are open (runs/signoff-08).
+The chip is not signed off. These items are open (runs/signoff-09).
 
 ===========================  ====================================================================
 item                         figure
 ===========================  ====================================================================
-setup, function modes        -0.239 ns at the slow corner in func, mbist and tap on one endpoint,
-                             lane 1's engine (drop_word to b2_ready); met at the typical and fast
-                             corners and in shift. In ``signoff/pending``. At the slow corner
-                             the chip does not yet run at 118 MHz on that path; at the typical
-                             corner it has 1.9 ns to spare. The release 1.1 RTL (commit
-                             3b73795) meets setup there on its first routed database
-                             (+0.014 ns, runs/droute-08), which has no closing run yet
-line timing                  in release 1.0, a dense line ending in three long jumps delays
-                             the next line's header by 10 to 13 cycles over its bound. The
-                             release 1.1 RTL (commit 3b73795) meets the bound there, and a
-                             dense line after 13 to 15 long jumps still takes 1 to 2 cycles
-                             over its own bound, with headers inside their limit
-release                      ``signoff run --release`` gives SIGNOFF FAIL on the setup row alone
-                             (runs/release-01)
+gate-level bench             the ``spi`` run fails on the final netlist: its 1 us of ``scan_en``
+                             shifted the chains and no reset followed, so the chip lost its
+                             state. The bench now resets the chip there (commit 0669e76), and
+                             the run passes on the final netlist from every start in a rebuild
+                             of the sign-off's gate-level bench. A closing run of that commit
+                             has not been made
+mutants                      25 of 30 over all modules at the closing commit, against 26. The
+                             fifth is caught from commit 28aba39 on (runs/mutants-03)
+line timing                  a dense line after 13 to 15 long jumps takes 1 to 2 cycles over
+                             its own bound, with headers inside their limit (``signoff/pending``)
+release                      ``signoff run --release`` has not been run on release 1.1
+hold margin                  +0.015 ns at the fast corner, met, and less than release 1.0's
+                             +0.038 ns
 ===========================  ====================================================================
 
-Hold, slew, load and clock slew at every corner, the output ports in every
-mode, DRC (the kit's whole deck with density), LVS (29 of 29), equivalence,
-power and drop pass on the closing run's final layout, and the scan and
-MBIST netlist simulations pass on its final netlist.
+Setup at every corner in every mode (worst +0.014 ns at the slow corner),
+hold, slew, load and clock slew, the output ports in every mode, DRC (the
+kit's whole deck with density), LVS, equivalence, power and drop pass on
+the closing run's final layout, and the xprop, scan and MBIST netlist
+simulations pass on its final netlist.

@@ -134,7 +134,27 @@ die                                      10,514,455 um²                        
 Netlist checks and hand-off
 ---------------------------
 
-After the sign-off the run goes on with the MBIST drop variant, ``make xprop
-mbist-sim`` and ``make scan-sim`` on the final netlist, ``make
-check-routed`` and ``make -j3 handoff``. These steps had not ended when
-this record was first written.
+The run's own steps after the sign-off, on its final netlist and database::
+
+  signoff run ... -D variant=-mbist ... --only power,ir
+  PASS  power        5 of 5 items passed, 492 s
+  PASS  ir           2 of 2 items passed, 955 s
+  figures: power_mw=120.41  (drop 0.56% on VDD, 6.72 mV; 0.43% on VSS, 5.21 mV)
+  XPROP PASS: 8 control outputs known in 23090 samples over 23090 ns from reset, tdo known in 175 shift cycles
+  MBIST PASS: 13 macros pass March C-, done read after 5195 core_clk cycles (limit 50000)
+  MBIST-SIM PASS: clean run passes, faulty run reports macro 5 at address 347
+  SCAN PASS: 8 chains shift exactly the delay expected from the list (1406 to 1412 cycles) with 8 lockup latches
+  floorplan check passed        (the copy with a signal wire on TopMetal1 fails as it must)
+  PADCHECK PASS: 75 pads, 55 signal pins as in doc/interface.rst, 20 supply pads as in doc/integration.rst
+  ABSTRACT PASS: 3242.6 x 3242.6 um, 59 pins as in the database, 22816 obstruction shapes
+
+The hand-off's Liberty models and its own simulation copies were still
+being written when this record was last updated. The same ``make -j3
+handoff`` on the working build's final database, which has the same bytes,
+wrote 27 files with a MANIFEST, and its models give the figures in the
+integration notes (8.90 ns from ``core_clk`` to ``out_data[3]`` at 10 pF at
+the slow corner, ``rx_data`` setup and hold arcs at every corner).
+
+Before the sign-off ended, the same power, IR, xprop, scan and MBIST steps
+were also run on the working build's final database on three cores, to
+prepare the documents. They gave the same lines as above.

@@ -52,8 +52,8 @@ release 1.0's closing run (runs/signoff-08, commit 8723e66).
 | LVS | clean | 29 of 29 | 29 of 29 |
 | die | 10,500,000 to 10,530,000 um² (the frozen outline) | 3,242.6 um square, 10,514,455 um² | the same |
 | scan chains | 8, lengths within 1% | 8 chains of 1,406 to 1,412 flip-flops (0.42%), each from an rx_clk head, 8 lockup latches; every chain shifts its expected delay on the final netlist (`make scan-sim`) | 8 chains of 1,351 to 1,357 flip-flops (0.44%) |
-| MBIST through the TAP on the netlist | March C- on 13 SRAMs within 50,000 cycles | not yet read from this run (see runs/signoff-09) | 5,195 cycles, every macro passes; a stuck bit is reported at its macro and address |
-| no unknown control output after reset | none | not yet read from this run (see runs/signoff-09) | passes on the final netlist |
+| MBIST through the TAP on the netlist | March C- on 13 SRAMs within 50,000 cycles | 5,195 cycles on the final netlist, every macro passes; a stuck bit is reported at its macro (5) and address (347) | 5,195 cycles, every macro passes; a stuck bit is reported at its macro and address |
+| no unknown control output after reset | none | passes on the final netlist | passes on the final netlist |
 | gate-level bench on the synthesized and final netlists | every run passes from three random starts and from all ones | 23 of 24: the `spi` run fails on the final netlist from every start (a bench defect, fixed in 0669e76, see above) | 22 of 22 |
 | static IR drop per rail at the peak | at most 1.6% | 0.63% on VDD (7.59 mV) and 0.51% on VSS (6.15 mV); 0.56% and 0.43% on the MBIST workload | 0.65% on VDD and 0.51% on VSS; 0.56% and 0.42% on the MBIST workload |
 | power on the dense-halftone workload | reported | 175.5 mW (MBIST workload 120.4 mW) | 172.4 mW (MBIST workload 118.2 mW) |
@@ -61,7 +61,7 @@ release 1.0's closing run (runs/signoff-08, commit 8723e66).
 | mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 25 of 30 (open), 16 of 20; 26 of 30 from commit 28aba39 on (runs/mutants-03) | 26 of 30, 15 of 20 |
 | coverage | 90% of lines and branches | 98.5% of lines, 97.2% of branches | 98.5% of lines, 97.1% of branches |
 | crossings | every crossing listed with its scheme | 17 of 17 | 17 of 17 |
-| hand-off views | every view from the final database | not yet read from this run (see runs/signoff-09) | every view built in 8 min 54 s; the abstract and pad list checks pass |
+| hand-off views | every view from the final database | the abstract and pad list checks pass; the Liberty models were still being written when the record was last updated (runs/signoff-09) | every view built in 8 min 54 s; the abstract and pad list checks pass |
 | release sign-off | SIGNOFF PASS under `--release` | not run | SIGNOFF FAIL on the open setup row alone, 29 checks pass (runs/release-01) |
 | line timing: a line takes at most its changes plus 16 cycles, each header within its bound | met on every line | met in the bench: dense_jumps 274, 284 and 288 cycles against 294, 301 and 311, the E-6 case 2,000 against 2,029 (rtl-fill-02); 1 to 2 cycles over after 13 to 15 long jumps (`make fill-sweep`, in `signoff/pending`, rtl-lane-check-01) | 10 to 13 cycles over after a dense line ending in long jumps |
 
