@@ -148,12 +148,15 @@ The run's own steps after the sign-off, on its final netlist and database::
   PADCHECK PASS: 75 pads, 55 signal pins as in doc/interface.rst, 20 supply pads as in doc/integration.rst
   ABSTRACT PASS: 3242.6 x 3242.6 um, 59 pins as in the database, 22816 obstruction shapes
 
-The hand-off's Liberty models and its own simulation copies were still
-being written when this record was last updated. The same ``make -j3
-handoff`` on the working build's final database, which has the same bytes,
-wrote 27 files with a MANIFEST, and its models give the figures in the
-integration notes (8.90 ns from ``core_clk`` to ``out_data[3]`` at 10 pF at
-the slow corner, ``rx_data`` setup and hold arcs at every corner).
+The run's Liberty models give the figures in the integration notes at
+every corner (at 10 pF, ``core_clk`` to the output port 8.60 to 9.47 ns
+slow, 5.37 to 5.91 ns typical and 3.71 to 4.08 ns fast; ``out_data[3]``
+changes 4.51 ns after ``out_clk`` rises at the slow corner; 134 timing
+groups with a related pin, ``rx_data`` setup and hold on ``rx_clk``
+included). They hold the same arcs as the models of the working build's
+hand-off, in another order at some pins. The hand-off's own copies of the
+scan and MBIST results were still being written when this record was last
+updated.
 
 Before the sign-off ended, the same power, IR, xprop, scan and MBIST steps
 were also run on the working build's final database on three cores, to

@@ -61,7 +61,7 @@ release 1.0's closing run (runs/signoff-08, commit 8723e66).
 | mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 25 of 30 (open), 16 of 20; 26 of 30 from commit 28aba39 on (runs/mutants-03) | 26 of 30, 15 of 20 |
 | coverage | 90% of lines and branches | 98.5% of lines, 97.2% of branches | 98.5% of lines, 97.1% of branches |
 | crossings | every crossing listed with its scheme | 17 of 17 | 17 of 17 |
-| hand-off views | every view from the final database | the abstract and pad list checks pass; the Liberty models were still being written when the record was last updated (runs/signoff-09) | every view built in 8 min 54 s; the abstract and pad list checks pass |
+| hand-off views | every view from the final database | the abstract and pad list checks pass, and the Liberty models carry rx_data and core_clk output arcs at every corner (runs/signoff-09) | every view built in 8 min 54 s; the abstract and pad list checks pass |
 | release sign-off | SIGNOFF PASS under `--release` | not run | SIGNOFF FAIL on the open setup row alone, 29 checks pass (runs/release-01) |
 | line timing: a line takes at most its changes plus 16 cycles, each header within its bound | met on every line | met in the bench: dense_jumps 274, 284 and 288 cycles against 294, 301 and 311, the E-6 case 2,000 against 2,029 (rtl-fill-02); 1 to 2 cycles over after 13 to 15 long jumps (`make fill-sweep`, in `signoff/pending`, rtl-lane-check-01) | 10 to 13 cycles over after a dense line ending in long jumps |
 
