@@ -79,9 +79,8 @@ view.
 To rebuild them, clone the repository at commit f2e92a0 with an empty
 ``build/`` and run ``make signoff``. It builds every stage from synthesis to GDS (the ECO stage included), runs
 the sign-off, the MBIST drop variant and the netlist checks, and ends with
-``make handoff``. In runs/signoff-09 its sign-off ended 6 h 58 min
-after the start on this 15-core machine, and it exits with status 1 while a
-check fails. ``make droute``, ``make
+``make handoff``. It took 7 h 40 min on this 15-core machine in
+runs/signoff-09, and it exits with a failing status while a check fails. ``make droute``, ``make
 final`` and ``make handoff`` rebuild the same views without the sign-off.
 
 Open items

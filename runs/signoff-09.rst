@@ -33,6 +33,7 @@ detailed route             18:00        51 min on 12 threads, 0 violations
 ECO stage                  18:34        243 new or resized cells, 540 nets routed
 final database, GDS        18:39
 sign-off                   21:25        DRC last, after 9,902 s
+MBIST variant to hand-off  22:07        27 files in the hand-off
 =========================  ===========  =========================================
 
 The same layout as droute-08
@@ -154,9 +155,9 @@ slow, 5.37 to 5.91 ns typical and 3.71 to 4.08 ns fast; ``out_data[3]``
 changes 4.51 ns after ``out_clk`` rises at the slow corner; 134 timing
 groups with a related pin, ``rx_data`` setup and hold on ``rx_clk``
 included). They hold the same arcs as the models of the working build's
-hand-off, in another order at some pins. The hand-off's own copies of the
-scan and MBIST results were still being written when this record was last
-updated.
+hand-off, in another order at some pins. ``make -j3 handoff`` ended with ``HANDOFF: 27 files`` and its
+MANIFEST. ``make signoff`` ended at 22:07 after 459 min 52 s with exit
+status 2, since the sign-off's verdict was FAIL and every later step ran.
 
 Before the sign-off ended, the same power, IR, xprop, scan and MBIST steps
 were also run on the working build's final database on three cores, to
