@@ -1,0 +1,94 @@
+signoff-10: the closing make signoff of release 1.1 at bed8bc1
+==============================================================
+
+How it ran
+----------
+
+A fresh clone of main at commit bed8bc1, with ``build/`` a link to an empty
+folder, ran ``make signoff`` once, started at 22:47 on 25 December before
+any other work of the session. bed8bc1 holds release 1.1's RTL (3b73795),
+flow (4b77c71), hand-off scripts (0117634) and sign-off configuration,
+which are those of runs/signoff-09 (f2e92a0), and adds the bench's reset
+after the ``spi`` run's scan pulse (0669e76) and the mutant work of
+runs/mutants-03. None of the flow's inputs changed between the two commits.
+
+Until the final database was written the run was held to cores 0 to 11,
+and nothing else used its build folder. The reading of signoff-09's logs
+and the short bench builds for the next release (runs/reading-01, on branch
+next/reading-1.2) ran on cores 12 to 14 in a folder of their own. From the sign-off on, the run had every core, shared with the
+release run (runs/release-02) and with the steps described under "Netlist
+checks beside the sign-off".
+
+=========================  ===========  =========================================
+step                       ended        note
+=========================  ===========  =========================================
+synthesis                  22:51        started 22:47
+placement, resize          23:06
+tree, shift hold           23:22
+global route               01:36        2 h 13 min
+detailed route             02:22        46 min, 0 violations
+ECO stage                  02:53        the same edits as signoff-09, 0 violations
+final database, GDS        03:01
+sign-off                   running      started 03:01:50
+MBIST variant to hand-off  not started
+=========================  ===========  =========================================
+
+The sign-off, the release run and the steps after them were still running
+when this record was first committed. Their results follow in later
+commits of this record.
+
+The same layout as signoff-09
+-----------------------------
+
+Every file that the flow writes has the same SHA-256 as in signoff-09's
+build (``sha256sum``, the first 16 digits here). The synthesized netlist
+carries the clone's folder in its ``src`` attributes, so it was compared
+with that folder's name replaced.
+
+========================================  ================  ========
+file                                      SHA-256           written
+========================================  ================  ========
+synth.v (folder name replaced)            6570113f240b66e8  22:51:43
+placed.odb                                dd894e8cc0afa1d9  22:58:33
+scan_chains.txt                           bb2c919b08736d2e  22:58:24
+resized.odb                               82fc94ef3634fa2f  23:06:13
+cts.odb                                   217392e572d3b90d  23:19:04
+shift_hold.odb                            30d31bf4f5025bee  23:22:56
+groute.odb                                5d18b865b1e5a6c2  01:36:02
+droute.odb                                91f124dcbe616bed  02:22:28
+eco.odb, final/goldenrod_mmr.odb          ada910d55f987a6d  02:53:57
+final/goldenrod_mmr.v                     e6f168a4d16e14b5  02:56:58
+final/goldenrod_mmr_pg.v                  501f248c136c635a  02:57:01
+final/goldenrod_mmr.def                   e7c8351769757583  02:56:56
+final/goldenrod_mmr.gds                   5407511487eaac57  03:01:49
+========================================  ================  ========
+
+The floorplan, scan, grid and tree-only databases and the placed netlist
+are equal as well. The ECO stage's log is the same line for line once its
+times are left out: 243 new or resized cells and 540 nets routed with 0
+violations and 0 antenna nets. Only the GDS differs in its bytes, with the
+same size. GDS records carry the time at which each cell was written, and
+KLayout's ``strmcmp`` reports the two files equal object by object (exit 0
+in 50 s), as it did for signoff-09 against droute-08.
+
+The global route stage took 6 minutes longer than in signoff-09, in its
+setup and hold repairs (done at 5,328 s and 7,819 s, against 5,071 s and
+7,436 s), and wrote the same database. runs/reading-01 splits that stage's
+time.
+
+``flow/scripts/picture.tcl`` on this build's placed database at 3.0 um a
+pixel, and with the routed wires (``FLOW_PICTURE_WIRES=1``) on its final
+database at 3.8 um a pixel, gives runs/placed.png and runs/routed.png byte
+for byte, so the committed pictures are those of this build.
+
+Netlist checks beside the sign-off
+----------------------------------
+
+The steps of ``make signoff`` that do not read the sign-off's report also
+ran beside it from 03:02, from a second clone of bed8bc1 whose ``build/``
+links to this build, in folders of their own
+(``build/signoff/goldenrod-mbist-beside``, ``build/netsim-beside`` and
+``build/handoff-beside``): the MBIST drop variant, ``make xprop mbist-sim``
+and ``make scan-sim`` on the final netlist, and ``make -j3 handoff``. Their
+results stand if the session ends before ``make signoff`` reaches its own
+copies of these steps, which run again after the sign-off.
