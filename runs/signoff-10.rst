@@ -66,10 +66,12 @@ final/goldenrod_mmr.gds                   5407511487eaac57  03:01:49
 The floorplan, scan, grid and tree-only databases and the placed netlist
 are equal as well. The ECO stage's log is the same line for line once its
 times are left out: 243 new or resized cells and 540 nets routed with 0
-violations and 0 antenna nets. Only the GDS differs in its bytes, with the
-same size. GDS records carry the time at which each cell was written, and
-KLayout's ``strmcmp`` reports the two files equal object by object (exit 0
-in 50 s), as it did for signoff-09 against droute-08.
+violations and 0 antenna nets. Only the GDS differs in its bytes. It has
+the same size and the same 21,795,388 records, but the write times of its
+565 cells differ, and so does the order of some shapes and cell references
+from record 4,277,842 on. KLayout's ``strmcmp`` reports the two files equal
+object by object (exit 0 in 50 s), as it did for signoff-09 against
+droute-08.
 
 The global route stage took 6 minutes longer than in signoff-09, in its
 setup and hold repairs (done at 5,328 s and 7,819 s, against 5,071 s and
