@@ -15,9 +15,9 @@ runs/mutants-03. None of the flow's inputs changed between the two commits.
 Until the final database was written the run was held to cores 0 to 11,
 and nothing else used its build folder. The reading of signoff-09's logs
 and the short bench builds for the next release (runs/reading-01, on branch
-next/reading-1.2) ran on cores 12 to 14 in a folder of their own. From the sign-off on, the run had every core, shared with the
-release run (runs/release-02) and with the steps described under "Netlist
-checks beside the sign-off".
+next/reading-1.2) ran on cores 12 to 14 in a folder of their own. From
+the sign-off on, the run had every core, shared with the release run and
+with the steps described under "Netlist checks beside the sign-off".
 
 =========================  ===========  =========================================
 step                       ended        note
@@ -33,9 +33,18 @@ sign-off                   running      started 03:01:50
 MBIST variant to hand-off  not started
 =========================  ===========  =========================================
 
-The sign-off, the release run and the steps after them were still running
-when this record was first committed. Their results follow in later
-commits of this record.
+The sign-off and the steps after it were still running when this record
+was first committed. Their results follow in later commits of this record.
+
+Two full sign-offs do not fit in this machine's 48 GB together. Each
+``signoff run`` process held about 14.5 GB, and each started seven KLayout
+and Magic jobs of 1 to 5 GB for DRC and LVS at about 03:44. At 03:47 the
+kernel's out-of-memory killer ended the release run and the steps beside
+the sign-off, whose ``oom_score_adj`` had been raised to 300 and 600
+beforehand so that the closing run would be spared. The closing run's
+processes were not touched, and its sign-off went on. The release run's
+orphaned DRC and LVS jobs were then ended by their process numbers. The
+release run has to run again on its own.
 
 The same layout as signoff-09
 -----------------------------
@@ -87,7 +96,8 @@ Netlist checks beside the sign-off
 ----------------------------------
 
 The steps of ``make signoff`` that do not read the sign-off's report also
-ran beside it from 03:02, from a second clone of bed8bc1 whose ``build/``
+ran beside it from 03:02 (and again from 03:53 for those that the
+out-of-memory kill stopped), from a second clone of bed8bc1 whose ``build/``
 links to this build, in folders of their own
 (``build/signoff/goldenrod-mbist-beside``, ``build/netsim-beside`` and
 ``build/handoff-beside``): the MBIST drop variant, ``make xprop mbist-sim``
