@@ -104,3 +104,26 @@ links to this build, in folders of their own
 and ``make scan-sim`` on the final netlist, and ``make -j3 handoff``. Their
 results stand if the session ends before ``make signoff`` reaches its own
 copies of these steps, which run again after the sign-off.
+
+They all pass, on this build's final netlist and database::
+
+  signoff run ... -D variant=-mbist ... --only power,ir --out build/signoff/goldenrod-mbist-beside
+  PASS  power        5 of 5 items passed, 1658 s
+  PASS  ir           2 of 2 items passed, 2286 s
+  figures: power_mw=120.41  (drop 0.56% on VDD, 6.72 mV; 0.43% on VSS, 5.21 mV)
+  XPROP PASS: 8 control outputs known in 23090 samples over 23090 ns from reset, tdo known in 175 shift cycles
+  MBIST PASS: 13 macros pass March C-, done read after 5195 core_clk cycles (limit 50000)
+  MBIST-SIM PASS: clean run passes, faulty run reports macro 5 at address 347
+  SCAN PASS: 8 chains shift exactly the delay expected from the list (1406 to 1412 cycles) with 8 lockup latches
+  ABSTRACT PASS: 3242.6 x 3242.6 um, 59 pins as in the database, 22816 obstruction shapes
+  PADCHECK PASS: 75 pads, 55 signal pins as in doc/interface.rst, 20 supply pads as in doc/integration.rst
+  HANDOFF: 27 files in .../close4build/handoff-beside
+
+The hand-off ran with ``make -j1`` to save memory and ended at 04:23. Its
+MANIFEST gives the same SHA-256 as signoff-09's hand-off for 20 of the 27
+files: both netlists, the chain list, the LEF abstract, the three Liberty
+models and their ports reports, the four SDC files, the pad list and its
+check, and the scan and MBIST run logs and chain results. The other seven
+differ only where they name a time or a folder: the GDS (as above), the
+three SPEF files (their ``*DATE`` line alone), the source record, and the
+two make logs of the simulations, which name the clone's folder.
