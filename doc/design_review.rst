@@ -16,8 +16,8 @@ the copy cycle to take the lane clears off the path into the lane records
 (runs/rtl-dispatch-01). R17 rows come from the same kind of review of the
 release 1.1 change set: the eight-entry fill queue, the registered lane clock
 request and the engine's kept register copies. The release 1.1 rows are
-judged on the closing run of commit f2e92a0 (runs/signoff-09), with the
-bench fix of commit 0669e76 (runs/gatesim-01).
+judged on the closing run of commit bed8bc1 (runs/signoff-10), which
+holds the bench fix of commit 0669e76 (runs/gatesim-01).
 
 .. list-table::
    :header-rows: 1

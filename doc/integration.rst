@@ -10,8 +10,8 @@ integration, package, board and test teams need. The pins and registers
 themselves are defined in the interface document, and the design in the
 specification.
 
-The figures below come from release 1.1's closing run (runs/signoff-09, a
-clean ``make signoff`` of commit f2e92a0): the final database of the frozen
+The figures below come from release 1.1's closing run (runs/signoff-10, a
+clean ``make signoff`` of commit bed8bc1): the final database of the frozen
 RTL (3b73795), its sign-off, the MBIST drop variant, the netlist simulations
 on its final netlist and the hand-off built from it. Older runs are named
 where a figure comes from one.
@@ -167,7 +167,7 @@ hold, so the board needs no close matching of the output traces.
 ``out_clk`` comes from a register on the falling edge of ``core_clk``.
 
 ``rx_stall`` meets its budget at every corner in the function modes, so
-the sender sees it at least 3.0 ns before its edge (runs/signoff-09). In
+the sender sees it at least 3.0 ns before its edge (runs/signoff-10). In
 the tap mode the tester samples ``rx_stall`` and ``spi_miso`` on TCK, like
 the other EXTEST outputs.
 
@@ -181,9 +181,9 @@ command's power and IR checks.
 ======================================  ==========  ==========  ==========  ====================
 workload                                power       drop VDD    drop VSS    run
 ======================================  ==========  ==========  ==========  ====================
-dense halftone on all lanes, output     175.5 mW    0.63%       0.51%       runs/signoff-09
+dense halftone on all lanes, output     175.5 mW    0.63%       0.51%       runs/signoff-10
 streaming (the peak)                                (7.59 mV)   (6.15 mV)
-MBIST, all 13 SRAMs every cycle         120.4 mW    0.56%       0.43%       runs/signoff-09
+MBIST, all 13 SRAMs every cycle         120.4 mW    0.56%       0.43%       runs/signoff-10
                                                     (6.72 mV)   (5.21 mV)
 ======================================  ==========  ==========  ==========  ====================
 
@@ -210,7 +210,7 @@ The scan test shifts eight chains through the link pads. Chain n enters on
 The chains come from the flow's chain list (``scan_chains.txt`` in the
 hand-off). Every chain starts on an rx_clk flop and passes once into
 core_clk through a lockup latch. ``make scan-sim`` on the final netlist of
-the closing run measured (runs/signoff-09):
+the closing run measured (runs/signoff-10):
 
 =====  ============  ==========  =============  ===========  ============
 chain  scan in       flops       lockup latch   falling      shift delay
@@ -232,7 +232,7 @@ in one cycle less than its length. The simulation shifts 1,604 cycles of
 expected delay. No capture patterns (ATPG) have been made.
 
 Hold in shift is met at every corner in the sign-off timing of the shift
-mode (runs/signoff-09), with the scan inputs changed at any time
+mode (runs/signoff-10), with the scan inputs changed at any time
 after the rising edge within their budget.
 
 MBIST
@@ -384,24 +384,23 @@ own, with the pins as they are on the chip.
 Open items
 ----------
 
-The chip is not signed off. These items are open (runs/signoff-09).
+The sign-off command passes release 1.1's closing run (runs/signoff-10).
+The chip is not signed off in full, because the release sign-off has not
+yet completed and the project's own line timing sweep fails. These items
+are open.
 
 ===========================  ====================================================================
 item                         figure
 ===========================  ====================================================================
-gate-level bench             the ``spi`` run fails on the final netlist: its 1 us of ``scan_en``
-                             shifted the chains and no reset followed, so the chip lost its
-                             state. The bench now resets the chip there (commit 0669e76), and
-                             the run passes on the final netlist from every start in a rebuild
-                             of the sign-off's gate-level bench. A closing run of that commit
-                             has not been made
-mutants                      25 of 30 over all modules at the closing commit, against 26. The
-                             fifth is caught from commit 28aba39 on (runs/mutants-03)
+release sign-off             ``signoff run --release`` has not completed on release 1.1. Its run
+                             beside the closing sign-off was ended for lack of memory
 line timing                  a dense line after 13 to 15 long jumps takes 1 to 2 cycles over
-                             its own bound, with headers inside their limit (``signoff/pending``)
-release                      ``signoff run --release`` has not been run on release 1.1
-hold margin                  +0.015 ns at the fast corner, met, and less than release 1.0's
-                             +0.038 ns
+                             its own bound, with headers inside their limit (``make
+                             fill-sweep``, ``signoff/pending``)
+setup and hold margins       met with +0.014 ns at the slow corner and +0.015 ns at the fast
+                             corner. Release 1.0 had +0.038 ns of hold
+Liberty models               no arc from ``out_clk`` to the output port. The ports reports
+                             give those paths
 ===========================  ====================================================================
 
 Setup at every corner in every mode (worst +0.014 ns at the slow corner),

@@ -1,14 +1,13 @@
 Goldenrod-MMR release 1.1
 =========================
 
-Release 1.1 is the design at commit f2e92a0. Its RTL is frozen at commit
-3b73795, its flow and ECO stage are those of commit 4b77c71 and its
-hand-off scripts those of commit 0117634. The chip is not signed off.
-The closing run gave SIGNOFF FAIL with two items: the gate-level
-simulation of the bench's ``spi`` run on the final netlist, a bench defect
-fixed after the closing commit, and the mutant draw over all modules, open
-at 25 of 30 with that commit's tests. Setup and hold are met at every
-corner in every mode, and every other check passes.
+Release 1.1 is the design at commit bed8bc1. Its RTL is frozen at commit
+3b73795, its flow and ECO stage are those of commit 4b77c71, its hand-off
+scripts those of commit 0117634, and its bench carries the reset after the
+``spi`` run's scan pulse (commit 0669e76). Its closing run gave
+SIGNOFF PASS, with setup and hold met at every corner in every mode. The
+release sign-off has not yet completed, and the project's own line timing
+sweep still fails, so the chip is not signed off in full.
 
 Sign-off
 --------
@@ -16,21 +15,19 @@ Sign-off
 =====================================  ==========================================================
 run                                    result
 =====================================  ==========================================================
-closing ``make signoff``               SIGNOFF FAIL, 27 checks pass; gatesim fails on
-(clean clone of f2e92a0, build empty)  ``final/test=spi``, mutants open at 25 of 30
-                                       (runs/signoff-09)
-``signoff run --release``              not run
-bench fix (commit 0669e76)             ``spi`` passes on the closing run's final netlist from
-                                       every start (runs/gatesim-01)
-mutant draw from commit 28aba39        26 of 30, 16 of 20 (runs/mutants-03)
+closing ``make signoff``               SIGNOFF PASS, every check passes (runs/signoff-10)
+(clean clone of bed8bc1, build empty)
+``signoff run --release``              not completed. Its run beside the closing sign-off was
+                                       ended by the kernel for lack of memory (runs/signoff-10)
 CI (``.ci/run``, clean clone)          exit 0 in 45 min on three cores (runs/ci-10, commit
                                        3394894)
 =====================================  ==========================================================
 
-The closing run's layout is the same as that of the working build of
-runs/droute-08: every flow database from placement to the final one has
-the same bytes, and KLayout reports the two final GDS files equal. The
-README's target table comes from the closing run.
+The closing run built the layout of runs/signoff-09 (commit f2e92a0) again.
+Every flow database from placement to the final one has the same bytes, the
+ECO stage's log lists the same edits, and KLayout reports the two final GDS
+files equal. Nothing that the flow reads changed between the two commits.
+The README's target table comes from the closing run.
 
 What changed from release 1.0
 -----------------------------
@@ -46,17 +43,20 @@ staging registers is registered (RTL)   2.25 ns placed (review S-6)
 six kept copies of the engine's drop    release 1.0's one open endpoint, ``drop_word`` to ``b2_ready`` in
 decision and three of its FIFO head     lane 1 (-0.239 ns at the slow corner), ran through twelve fan-out
 (RTL)                                   buffers on these registers. The copies are proved equal (review
-                                        R17-1)
+                                        R17). Setup now closes at +0.014 ns
 out_clk takes its routed latency        the output ports were the placed design's worst failures with ideal
 before the tree (flow)                  clocks, which the chip does not have
 the ungated branch head is a buf_16     the ungated branch's head was a weak cell after the tree
 after the tree (flow)
-checkers inside the design, the         review E-5 asked for a check of the engine's registered flags
-engine flag proof (verification)        against their same-cycle formula, and R17-1 to R17-9 for the new
-                                        registers and queues
+checkers inside the design and the      review E-5 asked for a check of the engine's registered flags
+engine flag proof (verification)        against their same-cycle formula, and R17 for the new registers
+                                        and queues
 mutant tests and proofs                 the draw over all modules fell to 25 of 30 on the new RTL. A longer
-(verification, after the closing        ``window`` case catches mutant 30 at the pins, and two proofs and a
-commit)                                 netlist check answer 3, 24 and a control survivor (runs/mutants-03)
+(verification)                          ``window`` case catches mutant 30 at the pins, and two proofs and a
+                                        netlist check answer 3, 24 and a control survivor (runs/mutants-03)
+the bench resets the chip after the     the pulse shifted the final netlist's chains, so the gate-level
+``spi`` run's 1 us of ``scan_en``       ``spi`` run lost the chip's state and failed (runs/gatesim-01)
+(verification)
 the hand-off's Liberty models from      the release 1.0 models had no ``rx_data`` arcs and output arcs only
 the func mode                           from ``tck`` (runs/handoff-03)
 ======================================  ==================================================================
@@ -65,23 +65,26 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of release 1.1's final database into
-``build/handoff``, as for release 1.0: the GDS with seal ring and fill, the
-final netlist and its power-aware version, the LEF abstract, Liberty
-models at the slow, typical and fast corners with a ports report for each,
-SPEF at the three extraction corners, the SDC of the func, shift, mbist and
-tap modes, the pad list with its check, the scan chain list, and the scan
-and MBIST simulation results on the final netlist, with a ``MANIFEST`` of
-checksums. The Liberty models now come from the func mode, one session per
-corner, with setup and hold arcs on ``rx_data`` and ``core_clk`` arcs on
-the output port (runs/handoff-03). The integration notes describe each
-view.
+``build/handoff``, with a ``MANIFEST`` that names the source and gives a
+checksum of each file:
 
-To rebuild them, clone the repository at commit f2e92a0 with an empty
-``build/`` and run ``make signoff``. It builds every stage from synthesis to GDS (the ECO stage included), runs
-the sign-off, the MBIST drop variant and the netlist checks, and ends with
-``make handoff``. It took 7 h 40 min on this 15-core machine in
-runs/signoff-09, and it exits with a failing status while a check fails. ``make droute``, ``make
-final`` and ``make handoff`` rebuild the same views without the sign-off.
+- the GDS with seal ring and fill, the final netlist and its power-aware
+  version, and the LEF abstract with its check
+- Liberty models at the slow, typical and fast corners from the func mode,
+  one session per corner, with a ports report for each
+- SPEF at the three extraction corners and the SDC of the func, shift,
+  mbist and tap modes
+- the pad list with its check, the scan chain list, and the scan and MBIST
+  simulation results on the final netlist
+
+The integration notes describe each view. To rebuild them, clone the
+repository at commit bed8bc1 with an empty ``build/`` and run ``make
+signoff``. It builds every stage from synthesis to GDS (the ECO stage
+included), runs the sign-off, the MBIST drop variant and the netlist
+checks, and ends with ``make handoff``. In runs/signoff-10 the flow took 4 h
+14 min and the sign-off 2 h 57 min on this 15-core machine. ``make droute``,
+``make final`` and ``make handoff`` rebuild the same views without the
+sign-off.
 
 Open items
 ----------
@@ -89,16 +92,16 @@ Open items
 =====================================  ==========================================================
 item                                   state
 =====================================  ==========================================================
-gate-level ``spi`` run                 fails on the final netlist of f2e92a0; fixed in the bench
-                                       at 0669e76 (runs/gatesim-01), which needs a closing run
-mutant draw over all modules           25 of 30 at f2e92a0; 26 of 30 from 28aba39 on
-``signoff run --release``              not run on release 1.1
+``signoff run --release``              not completed on release 1.1 (runs/signoff-10)
 line timing                            a dense line after 13 to 15 long jumps takes 1 to 2 cycles
                                        over its bound (``make fill-sweep``, in
-                                       ``signoff/pending``, review R17-6)
-hold margin                            met at +0.015 ns, below release 1.0's +0.038 ns
+                                       ``signoff/pending``, review R17-6). runs/reading-01 on
+                                       branch next/reading-1.2 traces it to line ends in word 63
+                                       and proposes a change for the next RTL freeze
+setup and hold margins                 met at +0.014 ns (slow corner) and +0.015 ns (fast
+                                       corner), against release 1.0's +0.038 ns of hold
 Liberty models                         no arc from ``out_clk`` to the output port and none for
-                                       ``rx_data`` as outputs; the ports reports cover them
+                                       ``rx_data`` as outputs. The ports reports cover them
 flow timing views                      the flow's two-corner sessions read the output ports at
                                        -1.45 ns, which the sign-off reads met (runs/ports-01)
 =====================================  ==========================================================

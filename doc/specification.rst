@@ -535,27 +535,30 @@ fan-out buffers on these registers; runs/rtl-drop-01).
 Implemented figures
 ~~~~~~~~~~~~~~~~~~~
 
-The closing run (runs/signoff-08, from a clean clone of commit 8723e66)
-built the frozen RTL to its final layout, the same layout as runs/signoff-07.
+Release 1.1's closing run (runs/signoff-10, from a clean clone of commit
+bed8bc1) built the frozen RTL to its final layout, the same layout as
+runs/signoff-09 and runs/droute-08.
 
 =====================================  ================================================
 figure                                 closing run
 =====================================  ================================================
-size check                             86,018 logic cells (limit 93,000; planned 31,000)
+size check                             89,215 logic cells (limit 93,000; planned 31,000)
 die, core                              3,242.6 um square (10,514,455 um²), core
                                        2,532.6 um, northeast keep-out 506.5 um square
-standard-cell area, utilization        3,491,237 um² after the ECO stage, 55% in the
-                                       flow's report
-clock tree                             724 buf_16 tree buffers, 20 buf_2 balance and
-                                       ungated-branch buffers, 4 lane clock gates, 30
-                                       buf_4 beside far registers (ECO stage)
-core_clk latency, slow corner          3.78 ns mean at the registers (typical 2.41 ns,
-                                       fast 1.65 ns); rx_clk 1.60 ns, tck 2.20 ns
-clock pin slew, typical corner         at most 89.5 ps (limit 150 ps)
-scan chains                            8 chains of 1,351 to 1,357 flip-flops, 8 lockup
+standard-cell area, utilization        3,549,328 um² after the ECO stage (1,812,792
+                                       um² of cells, 1,736,536 um² of SRAMs), 55%
+clock tree                             2,705 buf_16 tree buffers, 10 buf_2 balance
+                                       buffers, 4 lane clock gates (final netlist)
+clock arrival at the registers         core_clk 3.43 ns at the slow corner (typical
+                                       2.19 ns, fast 1.51 ns); rx_clk 1.62 ns, tck
+                                       2.27 ns
+clock pin slew, typical corner         at most 99.1 ps (limit 150 ps)
+setup and hold                         worst +0.014 ns (slow corner) and +0.015 ns
+                                       (fast corner), every mode
+scan chains                            8 chains of 1,406 to 1,412 flip-flops, 8 lockup
                                        latches
-power grid drop, dense halftone        0.65% on VDD and 0.51% on VSS at 172.4 mW
-                                       (limit 1.6%)
+power, grid drop, dense halftone       175.5 mW, 0.63% on VDD and 0.51% on VSS (limit
+                                       1.6%)
 =====================================  ================================================
 
 Floorplan

@@ -29,12 +29,9 @@ global route               01:36        2 h 13 min
 detailed route             02:22        46 min, 0 violations
 ECO stage                  02:53        the same edits as signoff-09, 0 violations
 final database, GDS        03:01
-sign-off                   running      started 03:01:50
-MBIST variant to hand-off  not started
+sign-off                   05:58        SIGNOFF PASS, DRC last after 10,579 s
+MBIST variant to hand-off  running      started 05:58, after the sign-off
 =========================  ===========  =========================================
-
-The sign-off and the steps after it were still running when this record
-was first committed. Their results follow in later commits of this record.
 
 Two full sign-offs do not fit in this machine's 48 GB together. Each
 ``signoff run`` process held about 14.5 GB, and each started seven KLayout
@@ -45,6 +42,44 @@ beforehand so that the closing run would be spared. The closing run's
 processes were not touched, and its sign-off went on. The release run's
 orphaned DRC and LVS jobs were then ended by their process numbers. The
 release run has to run again on its own.
+
+Verdict
+-------
+
+::
+
+  PASS  lock 2/2, design 14/14, placement 3/3, size 2/2, structure 7/7,
+        antenna 1/1, bench 17/17, equiv 6/6, coverage 3/3, grid 11/11,
+        parasitics 3/3, electrical 37/37, slack 81/81, corners 18/18,
+        mutants 2/2, gatesim 24/24, macros 15/15, power 5/5,
+        crossings 17/17, exceptions 3/3, constrained 33/33, clocks 47/47,
+        sdc 44/44, routing 5/5, ir 2/2, rtl 6/6, lvs 29/29 (5,015 s),
+        drc 3/3 (10,579 s), goals 4/4
+  N/A   frozen, rebuilt, levels, faults, record (15 figures written with --record)
+  SIGNOFF PASS goldenrod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The two checks that failed in signoff-09 pass. gatesim passes 24 of 24,
+the ``spi`` run on the final netlist included, with the bench's reset after
+its scan pulse (0669e76). The mutant draw reads 26 of 30 over all modules
+(86.7%, survivors 3, 9, 18 and 24) and 16 of 20 in control logic, with the
+longer ``window`` case of runs/mutants-03. Every other check gives
+signoff-09's figures, as the same layout should: setup +0.014 ns at the
+slow corner (lane 1's engine, ``window_valid`` to ``b2_ready``, in func,
+mbist and tap), hold +0.015 ns at the fast corner, 175.5 mW and 0.63% drop
+on VDD, 89,215 logic cells, coverage 98.5% of lines and 97.2% of branches.
+DRC runs the kit's whole deck (863 rules) with density, and leaves out the
+979 Pad.fR markers inside the kit's cells, where a bond pad meets its I/O
+cell, as in releases 1.0 and signoff-09.
+
+``--record`` wrote ``runs/signoff.csv`` again, and the file has the same
+15 figures, byte for byte, as the one that signoff-09 wrote. So the
+committed file is this run's record as well.
+
+The project's own line timing sweep (``make fill-sweep``) is not part of
+``make signoff``. It ran on a copy of this commit for runs/reading-01
+(branch next/reading-1.2) and fails there with the listed figures, 1,010
+to 1,011 cycles against 1,009 after 13 to 15 long jumps, so it stays in
+``signoff/pending``.
 
 The same layout as signoff-09
 -----------------------------

@@ -8,31 +8,35 @@ and are decoded by four lanes into 2,048-pixel raster lines, which leave on a
 SPI register port, an IEEE 1149.1 TAP with a boundary register, March C-
 MBIST on every SRAM, and eight scan chains, on a die of 3,242.6 um square.
 
-![Routed layout of release 1.1's final database (runs/signoff-09, whose
-layout equals that of runs/droute-08): pads, the central column of eight
-512x64 SRAMs, the turned queue SRAM on the west edge, the raster SRAMs on
-the east edge and the empty northeast keep-out](runs/routed.png)
+![Routed layout of release 1.1's final database (runs/signoff-10): pads,
+the central column of eight 512x64 SRAMs, the turned queue SRAM on the west
+edge, the raster SRAMs on the east edge and the empty northeast
+keep-out](runs/routed.png)
 
-The chip is not signed off. Release 1.1 (commit f2e92a0, RTL frozen at
-3b73795) has a closing run: `make signoff` from a clean clone
-(runs/signoff-09) gave SIGNOFF FAIL, with 27 checks passing. Setup and hold are met at every corner
-in every mode (worst +0.014 ns and +0.015 ns), and DRC, LVS, power and drop,
-equivalence, the netlist checks and the hand-off pass. Two checks stay
-open. The gate-level simulation of the bench's `spi` run fails on the final
-netlist, because the run held `scan_en` high for 1 us without a reset
-after it, so the chains shifted and the chip lost its state. The bench now
-resets the chip there (commit 0669e76), and the run passes on the final
-netlist from every start. The mutant draw over all modules read 25 of 30
-against 26 with that commit's tests. A longer `window` case catches the
-fifth (runs/mutants-03), and the draw reads 26 of 30 from commit 28aba39
-on. `signoff run --release` has not been run on release 1.1. Both
+Release 1.1 is commit bed8bc1, with its RTL frozen at 3b73795. Its closing
+run, `make signoff` from a clean clone (runs/signoff-10), gave SIGNOFF PASS:
+every check of the sign-off command passes. Setup and hold are met at every
+corner in every mode (worst +0.014 ns and +0.015 ns), and DRC, LVS, power
+and drop, equivalence, the gate-level bench and the mutant draw pass, as do
+the netlist checks. `signoff run --release` has not yet completed on
+release 1.1. Its run beside the closing sign-off was ended by the kernel
+for lack of memory, and it must run again on its own.
+
+The chip is not signed off in full, because one of the project's own checks
+fails. A dense line that follows a line ending in 13 to 15 long jumps takes
+1 to 2 cycles more than its bound of changes plus 16 (`make fill-sweep`).
+The sign-off's bench has no such line, and every header stays inside its
+spacing limit. The miss is listed in `signoff/pending`, and
+runs/reading-01 (branch next/reading-1.2) traces it to line ends in word 63
+taking a fill queue entry. Setup and hold are met with about 15 ps to
+spare, and the hand-off's Liberty models have no arc from `out_clk`. Both
 releases are described in `doc/release.rst`, and each stays buildable from
 its commit.
 
 ## Targets
 
-The release 1.1 column comes from its closing run (runs/signoff-09, commit
-f2e92a0) unless it names another run, and the release 1.0 column from
+The release 1.1 column comes from its closing run (runs/signoff-10, commit
+bed8bc1) unless it names another run, and the release 1.0 column from
 release 1.0's closing run (runs/signoff-08, commit 8723e66).
 
 | target | required | release 1.1 | release 1.0 |
@@ -48,21 +52,21 @@ release 1.0's closing run (runs/signoff-08, commit 8723e66).
 | clock pin slew at the typical corner | at most 150 ps | met (clocks 47 of 47) | met |
 | global route | no overflow | 0 | 0 (runs/groute-10) |
 | detailed route | no violation | 0 violations and 0 antenna nets, also after the ECO stage's route of 540 nets | 0 violations and 0 antenna nets, also after the ECO stage's route of 642 nets |
-| DRC | clean | clean: the kit's whole deck with density, in 9,902 s (979 Pad.fR markers where bond pads meet their I/O cells, inside the kit's cells, not counted) | clean: the kit's whole deck with density, in 9,871 s (979 Pad.fR markers where bond pads meet their I/O cells, inside the kit's cells, not counted) |
+| DRC | clean | clean: the kit's whole deck with density, in 10,579 s (979 Pad.fR markers where bond pads meet their I/O cells, inside the kit's cells, not counted) | clean: the kit's whole deck with density, in 9,871 s (979 Pad.fR markers where bond pads meet their I/O cells, inside the kit's cells, not counted) |
 | LVS | clean | 29 of 29 | 29 of 29 |
 | die | 10,500,000 to 10,530,000 um² (the frozen outline) | 3,242.6 um square, 10,514,455 um² | the same |
 | scan chains | 8, lengths within 1% | 8 chains of 1,406 to 1,412 flip-flops (0.42%), each from an rx_clk head, 8 lockup latches; every chain shifts its expected delay on the final netlist (`make scan-sim`) | 8 chains of 1,351 to 1,357 flip-flops (0.44%) |
 | MBIST through the TAP on the netlist | March C- on 13 SRAMs within 50,000 cycles | 5,195 cycles on the final netlist, every macro passes; a stuck bit is reported at its macro (5) and address (347) | 5,195 cycles, every macro passes; a stuck bit is reported at its macro and address |
 | no unknown control output after reset | none | passes on the final netlist | passes on the final netlist |
-| gate-level bench on the synthesized and final netlists | every run passes from three random starts and from all ones | 23 of 24: the `spi` run fails on the final netlist from every start (a bench defect, fixed in 0669e76, see above) | 22 of 22 |
+| gate-level bench on the synthesized and final netlists | every run passes from three random starts and from all ones | 24 of 24 | 22 of 22 |
 | static IR drop per rail at the peak | at most 1.6% | 0.63% on VDD (7.59 mV) and 0.51% on VSS (6.15 mV); 0.56% and 0.43% on the MBIST workload | 0.65% on VDD and 0.51% on VSS; 0.56% and 0.42% on the MBIST workload |
 | power on the dense-halftone workload | reported | 175.5 mW (MBIST workload 120.4 mW) | 172.4 mW (MBIST workload 118.2 mW) |
 | cells | planned 31,000; size check at most 93,000 logic cells | 89,215 logic cells | 86,018 logic cells |
-| mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 25 of 30 (open), 16 of 20; 26 of 30 from commit 28aba39 on (runs/mutants-03) | 26 of 30, 15 of 20 |
+| mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 26 of 30, 16 of 20 | 26 of 30, 15 of 20 |
 | coverage | 90% of lines and branches | 98.5% of lines, 97.2% of branches | 98.5% of lines, 97.1% of branches |
 | crossings | every crossing listed with its scheme | 17 of 17 | 17 of 17 |
-| hand-off views | every view from the final database | the abstract and pad list checks pass, and the Liberty models carry rx_data and core_clk output arcs at every corner (runs/signoff-09) | every view built in 8 min 54 s; the abstract and pad list checks pass |
-| release sign-off | SIGNOFF PASS under `--release` | not run | SIGNOFF FAIL on the open setup row alone, 29 checks pass (runs/release-01) |
+| hand-off views | every view from the final database | 27 files; the abstract and pad list checks pass, and the Liberty models, LEF, SDC and netlists equal those of signoff-09 (runs/signoff-10) | every view built in 8 min 54 s; the abstract and pad list checks pass |
+| release sign-off | SIGNOFF PASS under `--release` | not completed: its run beside the closing sign-off was ended for lack of memory (runs/signoff-10) | SIGNOFF FAIL on the open setup row alone, 29 checks pass (runs/release-01) |
 | line timing: a line takes at most its changes plus 16 cycles, each header within its bound | met on every line | met in the bench: dense_jumps 274, 284 and 288 cycles against 294, 301 and 311, the E-6 case 2,000 against 2,029 (rtl-fill-02); 1 to 2 cycles over after 13 to 15 long jumps (`make fill-sweep`, in `signoff/pending`, rtl-lane-check-01) | 10 to 13 cycles over after a dense line ending in long jumps |
 
 ## Using the repository
