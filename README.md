@@ -22,8 +22,8 @@ the netlist checks. `signoff run --release` has not yet completed on
 release 1.1. Its run beside the closing sign-off was ended by the kernel
 for lack of memory, and it must run again on its own.
 
-The chip is not signed off in full, because one of the project's own checks
-fails. A dense line that follows a line ending in 13 to 15 long jumps takes
+The chip is not signed off in full, because the release sign-off has not
+completed and one of the project's own checks fails. A dense line that follows a line ending in 13 to 15 long jumps takes
 1 to 2 cycles more than its bound of changes plus 16 (`make fill-sweep`).
 The sign-off's bench has no such line, and every header stays inside its
 spacing limit. The miss is listed in `signoff/pending`, and
