@@ -71,10 +71,14 @@ mutant-proofs:
 	  test "$$(cut -d ' ' -f 1 $(MUTANT_PROOF_DIR)/$${proof}_bad/status)" = FAIL || exit 1; \
 	done
 
-# Dense lines after 1 to 24 long jumps against the line bound (review
-# R17-6). It fails from 13 jumps on and stands in signoff/pending.
+# Lines that end in long jumps against the line bound (review R17-6): 1 to
+# 24 jumps spread over the words after a dense part, and 1 to 25 jumps of
+# 64 pixels. Both families run even when the first fails.
 fill-sweep: inside
-	python3 tests/sweeps/fill_jumps.py --bench build/inside/obj/bench --work build/sweeps/fill_jumps
+	status=0; \
+	python3 tests/sweeps/fill_jumps.py --family spread --bench build/inside/obj/bench --work build/sweeps/fill_spread || status=1; \
+	python3 tests/sweeps/fill_jumps.py --family sixty_four --bench build/inside/obj/bench --work build/sweeps/fill_sixty_four || status=1; \
+	exit $$status
 
 # Constraints and taps of the placed design
 early: place

@@ -96,22 +96,25 @@ module raster_expander (
   logic [2:0]  slots_used;
   logic [9:0]  line_count;
 
-  // Fill queue, eight entries in a ring
-  // A dense line that ends in a few long jumps leaves a range for each jump
-  // and the line end, and the next line's first change needs one more. We
-  // hold them all, so that the fills drain in the next line's free port
-  // cycles instead of holding the engine.
-  logic            fill_any;
-  logic            fill_full;
-  logic [2:0]      fill_head;
-  logic [2:0]      fill_tail;
-  logic [3:0]      fill_count;
-  logic [7:0][1:0] fill_slot;
-  logic [7:0][6:0] fill_from;
-  logic [7:0][5:0] fill_to;
-  logic [7:0]      fill_colour;
-  logic [7:0]      fill_line;
-  logic [7:0]      fill_last;
+  // Fill queue, sixteen entries in a ring
+  // Each long jump leaves a range, and none of them drains while the jumps
+  // take every port cycle. Sixteen entries, with the event FIFO in front,
+  // keep a line that ends in 25 jumps of 64 pixels inside its overhead, and
+  // the fills drain in the next line's free port cycles.
+  localparam int FILL_DEPTH = 16;
+  localparam int FILL_BITS = $clog2(FILL_DEPTH);
+
+  logic                       fill_any;
+  logic                       fill_full;
+  logic [FILL_BITS-1:0]       fill_head;
+  logic [FILL_BITS-1:0]       fill_tail;
+  logic [FILL_BITS:0]         fill_count;
+  logic [FILL_DEPTH-1:0][1:0] fill_slot;
+  logic [FILL_DEPTH-1:0][6:0] fill_from;
+  logic [FILL_DEPTH-1:0][5:0] fill_to;
+  logic [FILL_DEPTH-1:0]      fill_colour;
+  logic [FILL_DEPTH-1:0]      fill_line;
+  logic [FILL_DEPTH-1:0]      fill_last;
   logic [1:0]      fill_plane;
   logic [5:0]      fill_band;
   logic [9:0]      fill_number;
@@ -327,9 +330,11 @@ module raster_expander (
   assign fill_done = fill_any && fill_empty && line_room;
   assign fill_pop = fill_done || (fill_write && !fill_line_head && fill_from_head[5:0] == fill_to_head);
 
-  logic [3:0] fill_count_next;
+  logic [FILL_BITS:0] fill_count_next;
+  logic [6:0]         fill_from_next;
 
-  assign fill_count_next = fill_count + {3'b000, fill_push} - {3'b000, fill_pop};
+  assign fill_count_next = fill_count + (FILL_BITS+1)'(fill_push) - (FILL_BITS+1)'(fill_pop);
+  assign fill_from_next = fill_from_head + 7'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -340,26 +345,26 @@ module raster_expander (
       fill_count <= '0;
     end else begin
       if (fill_pop)
-        fill_head <= fill_head + 3'd1;
+        fill_head <= fill_head == FILL_BITS'(FILL_DEPTH - 1) ? '0 : fill_head + FILL_BITS'(1);
       if (fill_push)
-        fill_tail <= fill_tail + 3'd1;
+        fill_tail <= fill_tail == FILL_BITS'(FILL_DEPTH - 1) ? '0 : fill_tail + FILL_BITS'(1);
       fill_count <= fill_count_next;
-      fill_any <= fill_count_next != 4'd0;
-      fill_full <= fill_count_next == 4'd8;
+      fill_any <= fill_count_next != '0;
+      fill_full <= fill_count_next == (FILL_BITS+1)'(FILL_DEPTH);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 8; entry++) begin
-      if (fill_push && fill_tail == 3'(entry)) begin
+    for (int entry = 0; entry < FILL_DEPTH; entry++) begin
+      if (fill_push && fill_tail == FILL_BITS'(entry)) begin
         fill_slot[entry] <= line_slot_now;
         fill_from[entry] <= {1'b0, word} + 7'd1;
         fill_to[entry] <= fill_push_line ? 6'd63 : change_word - 6'd1;
         fill_colour[entry] <= colour;
         fill_line[entry] <= fill_push_line;
         fill_last[entry] <= head_data[8];
-      end else if (fill_write && fill_head == 3'(entry)) begin
-        fill_from[entry] <= fill_from[entry] + 7'd1;
+      end else if (fill_write && fill_head == FILL_BITS'(entry)) begin
+        fill_from[entry] <= fill_from_next;
       end
     end
   end

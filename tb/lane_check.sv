@@ -7,7 +7,10 @@ package lane_check_registry;
   longint staging_cycles[4];
 endpackage
 
-module lane_check (
+module lane_check #(
+  parameter int FILL_DEPTH = 8,
+  localparam int FILL_BITS = $clog2(FILL_DEPTH)
+) (
   input logic        clk,
   input logic        rst_n,
 
@@ -15,14 +18,14 @@ module lane_check (
   input logic [1:0]  event_kind,
   input logic        event_ready,
 
-  input logic [2:0]  fill_head,
-  input logic [2:0]  fill_tail,
-  input logic [3:0]  fill_count,
+  input logic [FILL_BITS-1:0]  fill_head,
+  input logic [FILL_BITS-1:0]  fill_tail,
+  input logic [FILL_BITS:0]    fill_count,
   input logic        fill_any,
   input logic        fill_full,
   input logic        fill_push,
   input logic        fill_push_line,
-  input logic [7:0]  fill_line,
+  input logic [FILL_DEPTH-1:0] fill_line,
   input logic [1:0]  fill_plane,
   input logic [5:0]  fill_band,
   input logic [10:0] head_data,
@@ -59,16 +62,16 @@ module lane_check (
   endtask
 
   // Queue contents
-  logic [7:0] held;
+  logic [FILL_DEPTH-1:0] held;
   logic       line_queued;
   logic [7:0] line_tag;
   logic [7:0] kept_tag;
 
   always_comb begin
     held = '0;
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < FILL_DEPTH; i++)
       if (i < fill_count)
-        held[3'(fill_head + 3'(i))] = 1'b1;
+        held[(int'(fill_head) + i) % FILL_DEPTH] = 1'b1;
     line_queued = |(held & fill_line);
   end
 
@@ -104,17 +107,17 @@ module lane_check (
       line_clock++;
 
       // Fill queue
-      if (fill_count > 4'd8 || fill_count[2:0] != 3'(fill_tail - fill_head))
+      if (fill_count > FILL_DEPTH || int'(fill_count) % FILL_DEPTH != (int'(fill_tail) - int'(fill_head) + FILL_DEPTH) % FILL_DEPTH)
         fail("fill_count does not match the entries between head and tail");
-      if (fill_any != (fill_count != 4'd0))
+      if (fill_any != (fill_count != 0))
         fail("fill_any differs from fill_count != 0");
-      if (fill_full != (fill_count == 4'd8))
-        fail("fill_full differs from fill_count == 8");
-      if (fill_push && fill_count == 4'd8)
+      if (fill_full != (fill_count == FILL_DEPTH))
+        fail("fill_full differs from a full queue");
+      if (fill_push && fill_count == FILL_DEPTH)
         fail("fill range pushed into a full queue");
       if (fill_count > most_queued)
         most_queued = fill_count;
-      if (fill_count == 4'd8)
+      if (fill_count == FILL_DEPTH)
         full_cycles++;
 
       // Staging loads need a clock request in the same cycle
@@ -236,7 +239,7 @@ module lane_check_core (
 
 endmodule
 
-bind raster_expander lane_check lane_check (
+bind raster_expander lane_check #(.FILL_DEPTH(FILL_DEPTH)) lane_check (
   .clk             (clk),
   .rst_n           (rst_n),
   .event_valid     (event_valid),

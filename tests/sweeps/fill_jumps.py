@@ -40,10 +40,32 @@ def dense_line():
     return tuple(range(DENSE_START, WIDTH, 2))
 
 
-def sweep_case(jumps):
-    lines = [(), jump_line(jumps), jump_line(jumps), dense_line()] * 3
-    band = gen_cases.good_band(0, 0, lines, note=f"dense lines ending in {jumps} long jumps, each followed by a dense line")
-    return gen_cases.Case(f"fill_jumps_{jumps:02d}", [band])
+# Jumps of 64 pixels
+# Line A changes at every second pixel up to five pixels before
+# 2,047 - 64 jumps and then every 64 pixels to 2,047, and line B is A with
+# its dense part one pixel to the right. Lines go A, B, A, so every line after
+# the first is coded in vertical mode, one token a change, and each line
+# after a jumping line is dense.
+
+def sixty_four_line(jumps, shift):
+    start = WIDTH - 1 - 64 * jumps
+    if start - 5 < DENSE_START + 2:
+        raise RuntimeError(f"{jumps} jumps of 64 pixels leave no dense part")
+    dense = list(range(DENSE_START, start - 4, 2))
+    if len(dense) % 2:
+        dense.pop()
+    return tuple([position + shift for position in dense] + [start + 64 * (index + 1) for index in range(jumps)])
+
+
+def sweep_case(jumps, family):
+    if family == "spread":
+        lines = [(), jump_line(jumps), jump_line(jumps), dense_line()] * 3
+        note = f"dense lines ending in {jumps} long jumps, each followed by a dense line"
+    else:
+        lines = [sixty_four_line(jumps, 0), sixty_four_line(jumps, 1), sixty_four_line(jumps, 0)] * 4
+        note = f"dense lines ending in {jumps} jumps of 64 pixels, in groups A, B, A"
+    band = gen_cases.good_band(0, 0, lines, note=note)
+    return gen_cases.Case(f"fill_{family}_{jumps:02d}", [band])
 
 
 def write_case(case, cases):
@@ -54,7 +76,7 @@ def write_case(case, cases):
 
 # One run
 
-def run(bench, work, jumps, case):
+def run(bench, work, jumps, case, family):
     command = [str(bench), "+test=lines", f"+case={case.name}", f"+period_ns={PERIOD_NS}", "+lane_lines"]
     result = subprocess.run(command, cwd=work, capture_output=True, text=True, timeout=1800)
     output = result.stdout + result.stderr
@@ -66,8 +88,8 @@ def run(bench, work, jumps, case):
     stats = next(iter(case.outcome.results.values())).stats
 
     # Worst copy of each kind of line, by its margin to the bound
-    def worst(kind):
-        lines = [line for line in times if line % 4 == kind]
+    def worst(kind, group):
+        lines = [line for line in times if line % group == kind]
         if not lines:
             return None
         line = max(lines, key=lambda line: times[line][0] - stats[line].bound)
@@ -78,11 +100,16 @@ def run(bench, work, jumps, case):
     other = [line for line in output.splitlines()
              if ("BENCH FAIL" in line or "%Error" in line) and "cycles after the header" not in line
              and not re.match(r"BENCH FAIL \w+: \d+ errors", line)]
-    rows = [worst(1), worst(2), worst(3)]
+    if family == "spread":
+        rows = [worst(1, 4), worst(2, 4), worst(3, 4)]
+        dense_word = (DENSE_START + 2 * (DENSE_CHANGES - 1)) // 32
+        spacing = (LAST_WORD - dense_word) / jumps
+    else:
+        rows = [worst(0, 3), worst(1, 3), worst(2, 3)]
+        spacing = 2.0
     passed = (result.returncode == 0 and len(times) == 11 and closest is not None and not late and not other
               and all(row is not None and row[4] for row in rows))
-    dense_word = (DENSE_START + 2 * (DENSE_CHANGES - 1)) // 32
-    return jumps, (LAST_WORD - dense_word) / jumps, rows, closest, late, other, passed
+    return jumps, spacing, rows, closest, late, other, passed
 
 
 def main():
@@ -90,7 +117,9 @@ def main():
     parser.add_argument("--bench", type=pathlib.Path, default=ROOT / "build/inside/obj/bench",
                         help="bench binary of tests/inside/run_inside.py")
     parser.add_argument("--work", type=pathlib.Path, default=ROOT / "build/sweeps/fill_jumps")
-    parser.add_argument("--jumps", type=int, nargs=2, default=(1, 24), metavar=("FIRST", "LAST"))
+    parser.add_argument("--family", choices=("spread", "sixty_four"), default="spread",
+                        help="jumps spread over the words after 190 dense changes, or 64 pixels apart")
+    parser.add_argument("--jumps", type=int, nargs=2, default=None, metavar=("FIRST", "LAST"))
     parser.add_argument("--jobs", type=int, default=3)
     arguments = parser.parse_args()
 
@@ -103,17 +132,20 @@ def main():
     if not window.exists():
         window.symlink_to(ROOT / "tests" / "cases" / "window")
 
+    first, last = arguments.jumps or ((1, 24) if arguments.family == "spread" else (1, 25))
     made = []
-    for jumps in range(arguments.jumps[0], arguments.jumps[1] + 1):
-        case = sweep_case(jumps)
+    for jumps in range(first, last + 1):
+        case = sweep_case(jumps, arguments.family)
         write_case(case, cases)
         made.append((jumps, case))
 
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        results = list(pool.map(lambda item: run(arguments.bench.resolve(), work, *item), made))
+        results = list(pool.map(lambda item: run(arguments.bench.resolve(), work, *item, arguments.family), made))
 
     # Per line: cycles between line events, tokens + 16, extra reads, cycles held
-    print(" k  words a jump  horizontal jumps   V0 jumps           dense line          header  limit  late  result")
+    kinds = (("horizontal jumps", "V0 jumps", "dense line") if arguments.family == "spread"
+             else ("line A after A", "line B", "line A after B"))
+    print(f" k  words a jump  {kinds[0]:17s}  {kinds[1]:17s}  {kinds[2]:18s}  header  limit  late  result")
     first_fail = None
     for jumps, spacing, rows, closest, late, other, passed in results:
         if not passed and first_fail is None:
