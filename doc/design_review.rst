@@ -88,8 +88,10 @@ holds the bench fix of commit 0669e76 (runs/gatesim-01).
      - An all-white line under a dense reference line is about 1,024 passes,
        and a VR3 chain outruns the window's refill.
      - moderate
-     - The bound is tokens plus 16 plus one cycle per reference word read
-       beyond the refill.
+     - None in the engine. The design's bound is tokens plus 16 plus one
+       cycle per reference word read beyond the refill, so these lines miss
+       the requirements' changes plus 16, by up to 1,025 cycles. The miss is
+       listed in ``signoff/pending``.
      - ``lines`` (both lines, cycles measured)
    * - R1-10
      - A burst of an odd number of link words leaves half of EOFB in the

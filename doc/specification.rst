@@ -212,14 +212,33 @@ descriptor before that word is written.
 Cycle bound
 ~~~~~~~~~~~
 
-The engine retires one token per cycle. A line takes at most its tokens plus
-16 cycles, plus one cycle for each reference word that it must read beyond the
-window's refill of four entries per cycle. The extra words arise only on a long
-horizontal run or a chain of VR3 steps over a dense reference line. A pass
-covers at least two pixels, so changes plus passes never exceed 2,048 and the
-worst line in vertical and pass modes takes 2,064 cycles. An all-white line
-under a reference line with 2,048 changes is about 1,024 passes and takes about
-1,040 cycles.
+The engine retires one token per cycle. The design's bound is that a line
+takes at most its tokens plus 16 cycles, plus one cycle for each reference
+word that it must read beyond the window's refill of four entries per cycle.
+The extra words arise only on a long horizontal run or a chain of VR3 steps
+over a dense reference line. The testbench holds the lines of its line-bound
+cases to this bound. A pass covers at least two pixels, so changes plus
+passes never exceed 2,048. The code that takes a line to pixel 2,048 places
+no change, so the worst line in vertical and pass modes has 2,048 changes,
+2,049 tokens and a bound of 2,065 cycles.
+
+The requirements ask for at most changes plus 16 cycles a line, and this
+bound is weaker. Tokens exceed changes by the passes, by the makeup codes of
+runs of 64 pixels or more, and by the code that ends the line. On a line
+coded in vertical mode the bound is its changes plus 17, but the engine
+takes fewer cycles, because it uses only about 6 of the 16. The dense line
+of the fill jump sweep (992 changes, 993 tokens) took 999 cycles when the
+expander did not hold it (runs/rtl-lane-check-01), so dense halftone coded
+in vertical mode meets the requirement.
+
+Lines with passes, and long runs or VR3 chains over a dense reference line,
+miss it. Passes give the worst case, since each adds a cycle for at least
+two pixels, while a run or a VR3 step adds at most about one for every four
+pixels that it covers. The worst line is all white under a reference line
+with 2,048 changes. It is 1,024 passes and the V0 that ends it, which makes
+1,025 tokens and no change, so its bound is 1,041 cycles against the
+requirement's 16, or 1,025 over. The ``lines`` case holds this line (band
+C2, line 1).
 
 Of the 16 cycles of overhead, at most 5 are the turnaround from a line's last
 write to its first read as the reference line, and at most 4 are the decoder's
@@ -463,12 +482,13 @@ valid within half a period of that edge. The constraint is an output delay of
 Throughput
 ~~~~~~~~~~
 
-A dense halftone line has at most 2,048 changes and takes at most 2,064
-cycles, which is 57,170 lines/s at 118 MHz, 14% above the press's 50,000. At
-3 bits per change a plane line is 6,144 bits, so four planes at 50,000 lines/s
-need 1.23 Gb/s of the link's 1.6 Gb/s. The output needs 0.42 Gb/s with its
-header words, of 0.94 Gb/s. Each lane's share of queue port B is one 32-bit
-word every four cycles, 8 bits per cycle, against 3 that it needs.
+A dense halftone line has at most 2,048 changes and takes at most 2,065
+cycles (see Cycle bound), which is 57,143 lines/s at 118 MHz, 14% above the
+press's 50,000. At 3 bits per change a plane line is 6,144 bits, so four
+planes at 50,000 lines/s need 1.23 Gb/s of the link's 1.6 Gb/s. The output
+needs 0.42 Gb/s with its header words, of 0.94 Gb/s. Each lane's share of
+queue port B is one 32-bit word every four cycles, 8 bits per cycle, against
+3 that it needs.
 
 IR drop
 ~~~~~~~

@@ -67,7 +67,7 @@ release 1.0's closing run (runs/signoff-08, commit 8723e66).
 | crossings | every crossing listed with its scheme | 17 of 17 | 17 of 17 |
 | hand-off views | every view from the final database | 27 files; the abstract and pad list checks pass, and the Liberty models, LEF, SDC and netlists equal those of signoff-09 (runs/signoff-10) | every view built in 8 min 54 s; the abstract and pad list checks pass |
 | release sign-off | SIGNOFF PASS under `--release` | not completed: its run beside the closing sign-off was ended for lack of memory (runs/signoff-10) | SIGNOFF FAIL on the open setup row alone, 29 checks pass (runs/release-01) |
-| line timing: a line takes at most its changes plus 16 cycles, each header within its bound | met on every line | met in the bench: dense_jumps 274, 284 and 288 cycles against 294, 301 and 311, the E-6 case 2,000 against 2,029 (rtl-fill-02); 1 to 2 cycles over after 13 to 15 long jumps (`make fill-sweep`, in `signoff/pending`, rtl-lane-check-01) | 10 to 13 cycles over after a dense line ending in long jumps |
+| line timing | at most changes plus 16 cycles on every line | not met on lines with passes, or with long runs or VR3 chains over a dense reference line. The worst is an all-white line under a line of 2,048 changes, whose bound is 1,041 cycles against 16, or 1,025 over (the `lines` case's bandstats, band C2 line 1, in `signoff/pending`). Dense halftone coded in vertical mode meets it (992 changes in 999 cycles, rtl-lane-check-01). Against the design's bound of tokens plus 16 plus extra reference reads, the bench gives dense_jumps 274, 284 and 288 cycles against 294, 301 and 311, the E-6 case 2,000 against 2,029 (rtl-fill-02); 1 to 2 cycles over after 13 to 15 long jumps (`make fill-sweep`, in `signoff/pending`, rtl-lane-check-01) | not met on the same lines; 10 to 13 cycles over after a dense line ending in long jumps |
 
 ## Using the repository
 
