@@ -402,9 +402,12 @@ holds the bench fix of commit 0669e76 (runs/gatesim-01).
      - Eight entries absorb a few long jumps, but the specification bounds
        neither the jumps at a line's end nor the header timing that follows.
      - risk
-     - A sweep of dense lines ending in 1 to 24 long jumps measures where
-       the queue stops absorbing them.
-     - runs/rtl-lane-check-01 (sweep)
+     - The queue has sixteen entries. A sweep of lines that end in 1 to 24
+       spread jumps and 1 to 25 jumps of 64 pixels holds each line's lane
+       time and header to its bound. The header after 24 jumps of 64 pixels
+       is one cycle past its limit, since each jump needs two port cycles,
+       and that miss is listed in ``signoff/pending``.
+     - ``make fill-sweep`` (runs/rtl-fill-03)
    * - R17-7
      - The registered clock request is safe only while each staging register
        is set in a cycle whose clock was already requested, and nothing

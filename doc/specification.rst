@@ -189,14 +189,15 @@ good or not, it pushes a band-end marker.
 A change or pass that lands in the word being built or the next one is
 applied to that word. One that lands further on leaves the words in between
 as a fill range of one colour, and the line end leaves one up to word 63. The
-ranges wait in an eight-entry fill queue and are written one word per cycle
+ranges wait in a sixteen-entry fill queue and are written one word per cycle
 whenever no change word needs the port, and a line's descriptor follows its
-last range. The depth comes from dense lines that end in a few long jumps.
-Such a line leaves about 40 fill words behind its dense part, in a range for
-each jump, one after the last change and the line end's own, and the next
-line's first change needs a range as well. With all of them queued, the fills
-are written in the free port cycles of the next line's dense part while the
-engine goes on.
+last range. The depth comes from lines that end in long jumps. Each jump
+writes the word that it leaves and leaves a range behind it, so while the
+jumps arrive one per cycle the port has no free cycle and the ranges pile up.
+Sixteen entries, with the event FIFO in front, take a line that ends in 25
+jumps of 64 pixels without holding the engine past its overhead. The fills
+are then written in the free port cycles of the next line while the engine
+goes on.
 
 The expander decides each cycle whether the event at its head can be applied,
 and that decision drives the word being built, the fill queue, the event FIFO
@@ -252,13 +253,26 @@ limits sparse lines, which the output port limits anyway. Its staging
 registers add a cycle of latency to each word write and each descriptor, and
 nothing to this rate.
 
-This holds while the fill queue has room for the next range. On dense lines
-that end in up to ten long jumps the expander held the engine for at most 6
-cycles, which the line's 16 cycles of overhead absorb, because the engine
-itself used 6 of them. A line that changes only in its last word, followed
-by a line that is dense from word 2, is not held at all (review E-6). More
-jumps than the queue can take, with the next line needing a range at once,
-can still hold the engine longer.
+The fill queue keeps the engine within this bound on lines that end in long
+jumps. In the fill sweep (``make fill-sweep``, runs/rtl-fill-03), lines that
+end in 1 to 24 jumps spread over the words after a dense part are never held,
+and lines that end in 1 to 25 jumps of 64 pixels are held for at most 6
+cycles, inside their overhead. A line that changes only in its last word,
+followed by a line that is dense from word 2, is not held at all (review E-6).
+
+The header of such a line can still leave late. Its jumps need two port
+cycles each, one for the word that a jump leaves and one for the range
+behind it, against one engine cycle, and the descriptor waits for the line's
+last fill word. Where the line before it had no such backlog, for example
+the same line coded in horizontal mode, the header follows the one before by
+the line's engine time plus the backlog. With 24 jumps of 64 pixels that is
+272 cycles, one more than the testbench's limit of the bound plus 8 and 10
+more than the line's changes plus 16. More entries do not help, since the
+port is the limit: with 32 entries the same header is 274 cycles after the
+one before (runs/rtl-fill-03). This miss stands in ``signoff/pending`` as
+``fill-sweep``. Lines of one plane that are shorter than a line's output
+time of 264 cycles are paced by the output port instead, which the
+testbench's limit allows for.
 
 Decoding errors
 ~~~~~~~~~~~~~~~

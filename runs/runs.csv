@@ -69,3 +69,4 @@ ci-10,placement (CI; commit 3394894; exit 0 in 2690 s on three cores),not run,no
 gatesim-01,gate-level spi run on the closing run's final netlist with the bench fix (0669e76): BENCH PASS from seeds 1 to 3 and all ones,not run,not run,not run,not run,not run,not run
 signoff-09,closing make signoff from a clean clone of f2e92a0 (SIGNOFF FAIL: 27 pass; gatesim final/test=spi fails (bench defect, fixed in 0669e76); mutants open 25 of 30),0.014,not run,0.015,0,0,3549328
 signoff-10,closing make signoff from a clean clone of bed8bc1 (SIGNOFF PASS: 29 pass; layout of signoff-09 byte for byte; the release run beside it was ended by the out-of-memory killer),0.014,not run,0.015,0,0,3549328
+rtl-fill-03,RTL fill sweep (sixteen fill queue entries; spread 1-24 passes; 64-pixel family 1-25: lane times within bound; header after 24 jumps 272 against 271),not run,not run,not run,not run,not run,not run
