@@ -92,8 +92,12 @@ clock          period    source
 =============  ========  =========================================================
 
 ``core_clk`` must run whenever the chip works, including MBIST, and
-``rx_clk`` must run during a reset (see below). In scan shift the tester
-drives ``core_clk`` and ``rx_clk`` in phase at 40 ns and holds ``tck`` still.
+``rx_clk`` must run during a reset (see below). Outside a reset the sender
+may stop ``rx_clk`` low between any two of its cycles, for any time. A link
+word enters the FIFO on the rx_clk edge after the one that samples it, so
+the last word before a stop waits there until the clock runs again. In scan
+shift the tester drives ``core_clk`` and ``rx_clk`` in phase at 40 ns and
+holds ``tck`` still.
 
 Resets
 ------
@@ -120,9 +124,9 @@ releases them. After
 ``rst_n``, a link reset or MBIST, ``rx_stall`` stays high until software sets
 ``CTRL.LINK_EN``. The sender must have dropped its open bands by then, because
 the first word that the chip accepts is the high half of a first-burst header.
-A write to ``RESET`` takes effect within 4 ``core_clk`` cycles of the frame's
-last SCK edge, and the cleared logic accepts work from the second
-``core_clk`` edge after the 16-cycle pulse.
+A write to ``RESET`` takes effect within 4 ``core_clk`` cycles after the 24th
+rising edge of ``spi_sck`` in its frame, and the cleared logic accepts work
+from the second ``core_clk`` edge after the 16-cycle pulse.
 
 Board timing
 ------------

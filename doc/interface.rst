@@ -32,8 +32,10 @@ each clock domain that it clears.
      - 100 ns, with core_clk and rx_clk running
      - link receiver, FIFO, dispatcher, lanes, merger, SPI registers, MBIST
        sequencer and collars, output port. The TAP is not cleared.
-     - ``rx_stall`` high, ``out_valid`` low; after release ``rx_stall`` stays
-       high until ``CTRL.LINK_EN`` is set
+     - ``rx_stall`` high, ``out_valid`` low, ``out_clk`` low, and running again
+       within 3 core_clk cycles after release. Link resets, lane resets and
+       MBIST do not stop ``out_clk``. After release ``rx_stall`` stays high
+       until ``CTRL.LINK_EN`` is set
    * - ``trst_n`` low
      - 100 ns
      - TAP controller (Test-Logic-Reset, IDCODE selected) and the boundary
@@ -44,7 +46,9 @@ each clock domain that it clears.
      - 16 core_clk cycles, made by the chip
      - link receiver, FIFO, dispatcher, every lane, merger, ``CTRL.LINK_EN``,
        the MBIST hold
-     - as for ``rst_n``; a line in progress is cut short
+     - ``rx_stall`` high and ``out_valid`` low, and after release ``rx_stall``
+       stays high until ``CTRL.LINK_EN`` is set; a line in progress is cut
+       short
    * - lane reset n (``RESET`` bit n+1)
      - 16 core_clk cycles, made by the chip
      - lane n, its queue and band records; every band held by lane n, open or
@@ -143,7 +147,9 @@ Link rules
    robin by plane, starting after the plane of the previous burst. A plane's
    lines count the lines of its earlier bands and those lines of its open band
    whose last bit has been sent. A plane with no open band competes with its
-   next band while fewer than ``LANES`` bands are open.
+   next band while fewer than ``LANES`` bands are open, and counts at least as
+   many lines as the least advanced of the other planes that still have bands
+   to send. When its band opens, its count is raised to that number.
 3. After ``rx_stall`` rises the sender stops within 8 rx_clk cycles. It may
    resume in the cycle after ``rx_stall`` falls, in the middle of a burst.
 4. After any reset the sender has no open band, and the first word that the chip
@@ -235,9 +241,9 @@ read data. A frame cut short by ``spi_cs_n`` writes nothing.
 Registers
 ~~~~~~~~~
 
-Registers are 16 bits. Unlisted addresses read 0 and ignore writes. RW1C bits
-are cleared by writing 1. Where the chip sets a bit in the same cycle as
-software clears it, the bit stays set.
+Registers are 16 bits. Unlisted addresses and bits read 0 and ignore writes.
+RW1C bits are cleared by writing 1. Where the chip sets a bit in the same cycle
+as software clears it, the bit stays set.
 
 =======  ============  ======  =================================================================
 address  name          access  fields
@@ -248,18 +254,29 @@ address  name          access  fields
 0x02     RESET         WO      0 link reset, 4:1 lane reset for lanes 0 to 3. Each 1 starts a
                                16-cycle reset pulse. Reads 0
 0x03     STATUS        RO      0 LINK_EN, 1 link error (any LINK_ERROR bit), 2 data path held
-                               after MBIST, 3 MBIST running, 7:4 lane n holds a band,
-                               11:8 lane n has a BAND_ERROR bit set
+                               after MBIST, 3 MBIST running, 7:4 lane n is decoding a band
+                               (LANE_TAG n bit 8), 11:8 lane n has a BAND_ERROR bit set
 0x04     LINK_ERROR    RW1C    0 marker or reserved bits, 1 length 0 or over 64, 2 first burst
                                for a plane with an open band, 3 burst without first for a plane
-                               with no open band, 4 band number differs from the open band's,
-                               5 first burst with ``LANES`` bands open, 6 FIFO overflow,
-                               7 pad bytes without ``last``
+                               with no open band, 4 burst without first whose band number
+                               differs from the open band's, 5 first burst with ``LANES``
+                               bands open, 6 FIFO overflow, 7 pad bytes without ``last``
 0x05     BAND_ERROR    RW1C    3:0 bad code in lane n, 7:4 EOFB missing or misplaced in lane n,
                                11:8 length header disagrees with the band's end in lane n
-0x06     LINES_OUT     RO      lines sent on the output port, wraps
-0x07     BANDS_DONE    RO      bands finished (band-end marker taken by the merger), wraps
-0x08+n   LANE_TAG n    RO      8 valid, 7:6 plane, 5:0 band of lane n's current band
+0x06     LINES_OUT     RO      lines sent on the output port, wraps. A line counts when its last
+                               data word is staged for the port, so a line that a reset cuts
+                               short before that word does not count. A link reset that begins
+                               in the two core_clk cycles after the staging can still keep that
+                               word from the pins, and the line then counts
+0x07     BANDS_DONE    RO      bands finished, wraps: band-end marker taken by the merger, or
+                               band finished by a lane reset. A link reset or MBIST drops
+                               markers that the merger has not taken, and those bands do not
+                               count even when all their lines have left. A marker reaches the
+                               count 4 core_clk cycles after the merger takes it, and a link
+                               reset within those cycles drops it as well
+0x08+n   LANE_TAG n    RO      8 valid: lane n is decoding a band, from its length header to its
+                               end. 7:6 plane and 5:0 band of that band, or of the lane's last
+                               band while valid is 0 (0 after any reset of the lane)
 =======  ============  ======  =================================================================
 
 A band whose lane detects an error ends there: the lane sets its BAND_ERROR
@@ -287,9 +304,9 @@ code         instruction      length    data register
 Data registers shift least significant bit first, so bit 0 leaves first.
 
 MBIST_STATUS: bit 0 done, bit 1 running, bits 14:2 fail flag of macro 0 to 12,
-then for each macro, from macro 0, its first failing address in 9 bits
-(bits 23:15 for macro 0 and so on up to 131:123 for macro 12). Bits 133:132
-are 0. Macro 0 is the queue SRAM, macros 1 to 8 the changing-element SRAMs
+then for each macro, from macro 0, its first failing address in 9 bits (0
+while its fail flag is 0), in bits 23:15 for macro 0 and so on up to 131:123
+for macro 12. Bits 133:132 are 0. Macro 0 is the queue SRAM, macros 1 to 8 the changing-element SRAMs
 (lane 0 A, lane 0 B, lane 1 A, and so on) and macros 9 to 12 the raster SRAMs
 of lanes 0 to 3 (with three lanes, macros 1 to 6 and 7 to 9, and the slots
 of macros 10 to 12 read 0). A 256-word macro's address has a 0 in bit 8.

@@ -92,7 +92,9 @@ size check ceiling     93,000
 
 ``LANES`` is a parameter of the core, set to 4. The architecture accepts 3 or 4.
 Four lanes give one lane per plane and 13 SRAMs. With three lanes the press
-runs at about 43,000 lines/s.
+runs at about 43,000 lines/s on dense halftone (43,313 to 43,777) and at 41,369
+to 42,937 lines/s with plane C at 1 bit per change (runs/link-rule-01, see Link
+and dispatcher).
 
 Link and dispatcher
 -------------------
@@ -127,10 +129,37 @@ rest of that band, including words still to come, up to its recorded end.
 
 When the head burst's queue is full the dispatcher stops reading the FIFO. The
 other lanes are then blocked too (head-of-line blocking). The link rules keep
-this short: bursts carry at most 64 words, and the sender gives the next burst
-to the open band that is furthest behind in raster lines. A plane coded at
-1 bit per change then gets one burst for each three of a plane at 3 bits per
-change, and no queue runs dry while another blocks the FIFO.
+this short. Bursts carry at most 64 words, and the sender gives the next burst
+to the open band whose plane is furthest behind in raster lines. A plane coded
+at 1 bit per change then gets one burst for each three of a plane at 3 bits
+per change. A burst only goes to the least advanced band, and a band never
+opens further behind than the least advanced of the other planes, so the open
+bands stay within the lines of one burst of each other, which is one line on
+dense halftone. The lanes decode a dense line in about the same time. When the
+head burst waits for room in its queue, the other queues therefore hold data of
+about the same line, and the other lanes seldom run dry meanwhile.
+
+The raised count matters with three lanes. One plane then waits for a lane
+while the other three advance, and its next band opens when another band
+closes. Counted from its own lines, that band would open a whole band behind
+and take every burst until it had caught up. Its queue would fill and block
+the FIFO while the other two lanes ran dry, which holds the press at about
+29,000 lines/s. A plane that is ahead keeps its count, because its lane may
+still hold the tail of its previous band. With four lanes every plane reopens
+at once, and the raised count leaves the burst order of the workloads below
+unchanged.
+
+==================================================  =============  ==============
+sustained workload (runs/link-rule-01)              three lanes    four lanes
+==================================================  =============  ==============
+dense halftone, bands of 8 lines                    43,313         55,253
+dense halftone, bands of 24 lines                   43,777         57,257
+plane C at 1 bit per change, bands of 8 lines       41,369         55,155
+plane C at 1 bit per change, bands of 24 lines      42,937         56,938
+==================================================  =============  ==============
+
+The figures are press lines/s measured by the testbench on the RTL with the
+output never stalled.
 
 ``rx_stall`` rises when the FIFO holds 10 words or more, as seen from rx_clk.
 The sender stops within 8 rx_clk cycles, so at most 8 more link words (4 FIFO
@@ -282,11 +311,14 @@ A band's output is every line completed before its first error, in order.
 taken in this order:
 
 1. A code error, if no legal code starts at the current bit before byte
-   min(N, E), or the engine finds a position beyond 2,048 or a change that is
-   not right of the one before. The 1-D extension codes of T.6 and an EOL
-   inside a line count as code errors. A zero run is legal only as the first
-   run of a line or as the second run when a1 is 2,048, a pass needs b2 below
-   2,048, and any number of makeup codes may precede a terminating code.
+   min(N, E), or the engine finds a change that is not right of a0 (after a
+   pass mode a0 is b2, and at a line start it lies before pixel 0), or a
+   position beyond 2,048 after any code, a makeup code included, even when
+   the data ends before the run's terminating code. The 1-D extension codes
+   of T.6 and an EOL inside a line count as code errors. A zero run is legal
+   only as the first run of a line or as the second run when a1 is 2,048, a
+   pass needs b2 below 2,048, and any number of makeup codes may precede a
+   terminating code.
 2. Otherwise, when decoding reaches byte min(N, E) without EOFB, a length
    error if N and E differ, else an EOFB error. This holds too when the data
    ends at a line start inside EOFB (an EOL and part of the second), which is

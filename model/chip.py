@@ -104,8 +104,10 @@ def schedule(planes, lanes=LANES, split=None):
     A plane competes with its open band, or with its next band when it has
     none open and fewer than `lanes` bands are open. The burst goes to the
     plane with the fewest lines sent (lines of earlier bands plus lines of the
-    current band whose last bit has been sent). Ties go round robin by plane,
-    starting after the plane of the previous burst.
+    current band whose last bit has been sent). A plane without an open band
+    counts at least the lines of the least advanced other plane that still
+    has bands, and keeps that count when its band opens. Ties go round robin
+    by plane, starting after the plane of the previous burst.
     """
     queues = {plane: list(bands) for plane, bands in planes.items()}
     pending = {}
@@ -123,16 +125,24 @@ def schedule(planes, lanes=LANES, split=None):
         if not candidates:
             raise RuntimeError("no band may send")
 
-        def progress(plane):
+        def lines(plane):
             if plane in open_bands:
                 return sent_lines[plane] + pending[plane][0].band.lines_sent(sent_bytes[plane])
             return sent_lines[plane]
+
+        # A plane that waited for a lane is not a band behind
+        def progress(plane):
+            others = [lines(other) for other in queues if other != plane and (other in open_bands or queues[other])]
+            if plane in open_bands or not others:
+                return lines(plane)
+            return max(lines(plane), min(others))
 
         fewest = min(progress(plane) for plane in candidates)
         plane = next(candidate for candidate in [(previous + step) % PLANES for step in range(1, PLANES + 1)]
                      if candidate in candidates and progress(candidate) == fewest)
 
         if plane not in open_bands:
+            sent_lines[plane] = progress(plane)
             band = queues[plane].pop(0)
             pending[plane] = split(band) if split else split_bursts(band)
             sent_bytes[plane] = 0

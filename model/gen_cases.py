@@ -559,10 +559,10 @@ def handovers(case):
 def lane_change_case():
     # Every first band is one burst, so all four land in lane 0 one after the
     # other. The later band sizes were picked so that the lane rule keeps
-    # moving planes between lanes 0, 1 and 2.
+    # moving planes between lanes.
     rng = random.Random(600)
     light, heavy = 10, 400
-    shapes = {0: [(4, 0, light), (1, 4, heavy), (4, 0, light), (3, 4, heavy)],
+    shapes = {0: [(4, 0, light), (2, 4, heavy), (4, 0, light), (3, 5, heavy)],
               1: [(4, 0, light), (4, 0, light), (4, 4, heavy)],
               2: [(4, 0, light), (5, 0, light), (3, 0, 30), (2, 4, 200)],
               3: [(4, 0, light), (4, 0, 30), (3, 4, heavy), (1, 4, 200)]}

@@ -276,6 +276,35 @@ class ChipModel(unittest.TestCase):
         outcome = chip.run_chip(chip.link_words(bursts))
         self.assertEqual((outcome.link_error, outcome.band_error), (0, 0))
 
+    def test_opened_band_joins_turns(self):
+        # With three lanes one plane waits for a lane. Its next band must take
+        # its turn with the others and not every burst until it catches up.
+        rng = random.Random(7)
+        planes = {}
+        for plane in range(chip.PLANES):
+            for number in range(3):
+                writer = t6.BandWriter()
+                for _ in range(8):
+                    writer.add_line(tuple(sorted(rng.sample(range(WIDTH), 300))))
+                writer.add_eofb()
+                planes.setdefault(plane, []).append(chip.make_band(plane, number, writer))
+
+        open_bands = set()
+        previous = None
+        streak = longest = 0
+        for burst in chip.schedule(planes, lanes=3):
+            plane = burst.band.plane
+            open_bands.add(plane)
+            if plane == previous and len(open_bands) > 1:
+                streak += 1
+            else:
+                streak = 1
+            longest = max(longest, streak)
+            previous = plane
+            if burst.last:
+                open_bands.discard(plane)
+        self.assertLessEqual(longest, 2)
+
     def test_header_checks(self):
         good = 0xA << 28 | 1 << 26 | 1 << 25 | 1 << 24 | 5 << 16 | 8
         self.assertEqual(chip.check_header(good, {}, 4), 0)

@@ -1342,9 +1342,9 @@ module goldenrod_tb;
   // The output is held, so no band finishes. M0, K1 and Y1 hold the lanes of
   // plane C's previous bands open, so C0 to C3 land in lanes 0 to 3 and fill
   // C's plane list in the merger. C4's first burst must then wait, with the
-  // bursts behind it in the FIFO, until C0 has left. The bursts are in the
-  // order that the reference model's sender gives these bands under link
-  // rule 2. Every line is white, coded as one V0, and every band ends in EOFB.
+  // bursts behind it in the FIFO, until C0 has left. The chip does not check
+  // link rule 2, so the order of these bursts is free. Every line is white,
+  // coded as one V0, and every band ends in EOFB.
   function automatic int white_band(input int lines, output logic [31:0] payload[$]);
     int bytes = (lines + 24 + 7) / 8;
     int words = (4 + bytes + 3) / 4;
@@ -2185,8 +2185,7 @@ module goldenrod_tb;
   // and 2 with one write and sends Y's next first burst while both are in
   // reset. The burst waits until both resets end on the same edge and must
   // then take lane 2, which held Y's previous band, and not the lower lane 0.
-  // The bursts follow link rule 2 as the reference model's sender orders
-  // them, which holds while Y has sent fewer lines than the 9 of M0 and of K0.
+  // The chip does not check link rule 2, so the order of these bursts is free.
   localparam int PICK_STEPS = 8;
 
   task automatic test_reset_pick();
