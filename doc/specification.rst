@@ -315,9 +315,12 @@ taken in this order:
    pass mode a0 is b2, and at a line start it lies before pixel 0), or a
    position beyond 2,048 after any code, a makeup code included, even when
    the data ends before the run's terminating code. The 1-D extension codes
-   of T.6 and an EOL inside a line count as code errors. A zero run is legal
-   only as the first run of a line or as the second run when a1 is 2,048, a
-   pass needs b2 below 2,048, and any number of makeup codes may precede a
+   of T.6 and an EOL inside a line count as code errors. Only an EOL starts
+   with six zero bits, so inside a line data that ends after six or more
+   zeros where a mode code is due is a code error too, while five or fewer
+   can still begin VR3 or VL3 and fall under rule 2. A zero run is legal only
+   as the first run of a line or as the second run when a1 is 2,048, a pass
+   needs b2 below 2,048, and any number of makeup codes may precede a
    terminating code.
 2. Otherwise, when decoding reaches byte min(N, E) without EOFB, a length
    error if N and E differ, else an EOFB error. This holds too when the data

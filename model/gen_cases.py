@@ -405,6 +405,34 @@ def garbage_band(plane, number, lines):
     return chip.make_band(plane, number, writer_for(lines), extra_bytes=b"\x5a\xa5", note="two bytes 5a a5 after EOFB")
 
 
+# Line 1 of a cut band, after a V0 line over white: H with white 1 and black 2
+CUT_LINE_START = t6.HORIZONTAL + t6.WHITE_TERMINATING[1] + t6.BLACK_TERMINATING[2]
+
+
+def cut_line_band(plane, number, tail, length_header=None, note=""):
+    writer = t6.BandWriter()
+    writer.add_line(())
+    writer.add_bits(CUT_LINE_START + tail)
+    if writer.length % 8:
+        raise RuntimeError("cut line does not end on a byte boundary")
+    return chip.make_band(plane, number, writer, length_header=length_header, note=note)
+
+
+def zeros_end_band(plane, number, length_header=None):
+    # The bytes are 91 f2 3a 00, and the data ends at a0 = 5
+    tail = t6.HORIZONTAL + t6.WHITE_TERMINATING[1] + t6.BLACK_TERMINATING[1] + "0" * 8
+    return cut_line_band(plane, number, tail, length_header, note="eight zero bits end the data inside line 1")
+
+
+def eol_end_band(plane, number, length_header=None):
+    return cut_line_band(plane, number, t6.EOL, length_header, note="an EOL inside line 1 ends the data")
+
+
+def five_zeros_band(plane, number):
+    # Five zeros may still begin VR3 or VL3, so the EOFB is missing
+    return cut_line_band(plane, number, t6.VERTICAL[-3] + "0" * 5, note="five zero bits end the data inside line 1")
+
+
 # Output files
 
 def hex_lines(values, digits):
@@ -628,6 +656,16 @@ def errors_case():
         good_band(2, 1, fill_tail_lines(tails, 3), note=note),
         long_length_band(3, 0, texture(rng, 3, 400)),
         good_band(3, 1, fill_tail_lines(tails, 3), note=note),
+        zeros_end_band(0, 4, length_header=5),
+        good_band(0, 5, fill_tail_lines(tails, 2), note=note),
+        eol_end_band(1, 4, length_header=4),
+        good_band(1, 5, fill_tail_lines(tails, 2), note=note),
+        zeros_end_band(2, 2),
+        good_band(2, 3, fill_tail_lines(tails, 2), note=note),
+        eol_end_band(3, 2),
+        good_band(3, 3, fill_tail_lines(tails, 2), note=note),
+        five_zeros_band(3, 4),
+        good_band(3, 5, fill_tail_lines(tails, 2), note=note),
     ]
     return Case("errors", bands)
 

@@ -35,7 +35,9 @@ beyond byte min(N, E). A code error is reported when the bits that prove it
 all lie before that limit: an illegal bit pattern (the first bit that leaves
 every legal code), a position beyond 2,048, or a broken a0, b1 or b2 rule.
 Bits that run into the limit while still forming the start of a legal code
-end the decoding without a code error. Then, in this priority:
+end the decoding without a code error. Inside a line, six or more zeros at a
+mode code are a code error even there, because only an EOL starts with them.
+Then, in this priority:
 
 1. code error, as above;
 2. length error, if N differs from E;
@@ -460,7 +462,12 @@ def decode_band(data, length_header=None):
             while a0 < WIDTH:
                 start_index = reference_index(reference, a0, colour, max(pointer - 2, 0))
                 b1, b2 = b1_b2(reference, start_index)
-                mode, code_start = reader.read(MODE_TREE)
+                try:
+                    mode, code_start = reader.read(MODE_TREE)
+                except _Out:
+                    if a0 >= 0 and reader.bits[reader.position:reader.position + 6] == "000000":
+                        raise _Bad(reader.position + 6, "zeros of an EOL inside a line")
+                    raise
 
                 if mode[0] == "EOL":
                     if a0 >= 0:

@@ -233,6 +233,21 @@ class BandErrors(unittest.TestCase):
         data = int(bits + "0" * (-len(bits) % 8), 2).to_bytes((len(bits) + 7) // 8, "big")
         self.assertEqual(t6.decode_band(data).error, "code")
 
+    def test_zeros_at_the_data_end(self):
+        # V0 over white, then line 1 from H(1,2), H(1,1) at a0 = 5
+        start = "1" + t6.HORIZONTAL + "000111" + "11" + t6.HORIZONTAL + "000111" + "010"
+        cases = [
+            (start + "0" * 8, None, ("code", 1)),
+            (start + "0" * 8, 5, ("code", 1)),
+            (start + t6.VERTICAL[-1] + "0" * 5, None, ("eofb", 1)),
+            (start[:12] + t6.EOL, None, ("code", 1)),
+            ("1" + "0" * 7, None, ("eofb", 1)),
+        ]
+        for bits, length_header, expected in cases:
+            data = int(bits, 2).to_bytes(len(bits) // 8, "big")
+            result = t6.decode_band(data, length_header)
+            self.assertEqual((result.error, len(result.lines)), expected, bits)
+
     def test_vertical_left_of_a0(self):
         bits = t6.HORIZONTAL + t6.WHITE_TERMINATING[10] + t6.BLACK_TERMINATING[2] + t6.VERTICAL[-3] + t6.EOFB
         writer = t6.BandWriter()

@@ -74,6 +74,7 @@ module change_engine (
   logic        head_second;
   logic [1:0]  head_status;
   logic [23:0] head_offset;
+  logic        head_eol_start;
   logic        spare_valid;
   logic [2:0]  spare_kind;
   logic [2:0]  spare_delta;
@@ -85,6 +86,7 @@ module change_engine (
   logic [1:0][11:0] slot_run;
   logic [1:0][1:0]  slot_status;
   logic [1:0][23:0] slot_offset;
+  logic [1:0]       slot_eol_start;
   logic             read_slot;
   logic             write_slot;
 
@@ -154,12 +156,14 @@ module change_engine (
       slot_run[write_slot] <= token_run;
       slot_status[write_slot] <= token_status;
       slot_offset[write_slot] <= token_next_offset;
+      slot_eol_start[write_slot] <= token_delta[0];
     end
   end
 
   assign head_run = slot_run[read_slot];
   assign head_status = slot_status[read_slot];
   assign head_offset = slot_offset[read_slot];
+  assign head_eol_start = slot_eol_start[read_slot];
 
   logic head_vertical;
   logic head_pass;
@@ -331,7 +335,9 @@ module change_engine (
   // token, and any other end token right after it. This tells EOFB inside a
   // line (a code error) from data that ends inside a line, and marks the
   // line before EOFB as the band's last even when the length or the bits
-  // after EOFB are wrong.
+  // after EOFB are wrong. An end token at six or more zeros in the mode
+  // context (head_eol_start) is a code error inside a line as well, whatever
+  // its status, because those zeros can only begin an EOL.
   logic       eofb_here;
   logic       finish_good;
   logic [2:0] finish_error;
@@ -341,7 +347,7 @@ module change_engine (
 
   always_comb begin
     finish_error = '0;
-    if (line_busy && (eofb_here || head_status == 2'd0))
+    if (line_busy && (eofb_here || head_eol_start || head_status == 2'd0))
       finish_error[0] = 1'b1;
     else if (head_status != 2'd0)
       finish_error[head_status - 2'd1] = 1'b1;

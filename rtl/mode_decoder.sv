@@ -510,6 +510,7 @@ module mode_decoder (
   logic        colour;
   logic        eofb_seen;
   logic [1:0]  stop_kind;
+  logic        stop_eol_start;
   logic [23:0] stop_offset;
   logic [23:0] stop_last_bit;
 
@@ -748,8 +749,13 @@ module mode_decoder (
   // from the position register alongside the decode. They are loaded in every
   // decode cycle rather than on the stop, which arrives late, and a stop keeps
   // them for its later end token.
+  // Six zeros at a mode code can only begin an EOL, which is a bad code
+  // inside a line but may begin EOFB at a line start. Only the engine knows
+  // which, so the end token carries the flag in its delta field.
   logic        end_candidate;
   logic [1:0]  end_kind;
+  logic        eol_start;
+  logic        end_eol_start;
   logic        end_ready;
   logic [1:0]  end_status;
   logic [23:0] eofb_last_bit;
@@ -761,6 +767,8 @@ module mode_decoder (
   assign eofb_end = position + 24'd24;
   assign end_candidate = stop || state == STOPPED;
   assign end_kind = (state == STOPPED) ? stop_kind : stop_found;
+  assign eol_start = in_mode && window[23:18] == 6'd0 && have[6];
+  assign end_eol_start = (state == STOPPED) ? stop_eol_start : eol_start;
   assign trailing_one = (state == STOPPED) ? last_one != stop_last_bit : last_one != eofb_last_bit;
 
   always_comb begin
@@ -797,6 +805,7 @@ module mode_decoder (
   logic        code_second;
   logic        stage_valid;
   logic        stage_end;
+  logic        stage_eol_start;
   logic [2:0]  stage_kind;
   logic [2:0]  stage_delta;
   logic [11:0] stage_run;
@@ -823,6 +832,7 @@ module mode_decoder (
 
   always_ff @(posedge clk) begin
     stage_end <= push_end;
+    stage_eol_start <= end_eol_start;
     stage_kind <= code_kind;
     stage_delta <= code_delta;
     stage_run <= code_run;
@@ -852,7 +862,7 @@ module mode_decoder (
 
   always_comb begin
     if (stage_end)
-      stage_token = {KIND_END, 3'd0, 12'd0, 1'b0, 1'b0, stage_status, stage_offset};
+      stage_token = {KIND_END, {2'b00, stage_eol_start}, 12'd0, 1'b0, 1'b0, stage_status, stage_offset};
     else
       stage_token = {stage_kind, stage_delta, stage_run, stage_final, stage_second, STATUS_GOOD, position};
   end
@@ -919,6 +929,7 @@ module mode_decoder (
       state <= IDLE;
       eofb_seen <= 1'b0;
       stop_kind <= STOP_CODE;
+      stop_eol_start <= 1'b0;
       stop_offset <= 24'd0;
       stop_last_bit <= 24'd0;
       stream_skip <= 1'b0;
@@ -939,6 +950,7 @@ module mode_decoder (
         end
         DECODE: begin
           stop_kind <= stop_found;
+          stop_eol_start <= eol_start;
           stop_offset <= end_offset;
           stop_last_bit <= eofb_last_bit;
           if (push_end) begin

@@ -71,3 +71,4 @@ signoff-09,closing make signoff from a clean clone of f2e92a0 (SIGNOFF FAIL: 27 
 signoff-10,closing make signoff from a clean clone of bed8bc1 (SIGNOFF PASS: 29 pass; layout of signoff-09 byte for byte; the release run beside it was ended by the out-of-memory killer),0.014,not run,0.015,0,0,3549328
 rtl-fill-03,RTL fill sweep (sixteen fill queue entries; spread 1-24 passes; 64-pixel family 1-25: lane times within bound; header after 24 jumps 272 against 271),not run,not run,not run,not run,not run,not run
 link-rule-01,link rule 2 on the RTL bench (LANES 3: 29305 to 43313 lines/s dense and 29193 to 41369 with C at 1 bit per change; LANES 4 unchanged: 51607 and 54763 in the sign-off bench),not run,not run,not run,not run,not run,not run
+rtl-code-error-01,RTL bench (errors case: data ending inside a line after six zeros or an EOL is a code error; the old RTL fails it with BAND_ERROR 0x0ff3 for 0x0cbf),not run,not run,not run,not run,not run,not run
