@@ -211,17 +211,18 @@ def run_length_lines(rng):
     return coded
 
 
-def fill_tail_lines(rng, count):
+def fill_tail_lines(rng, count, last_start=94):
     """Lines that change densely from word 2 on and end in a few long jumps.
 
     The last change of each line lies in its last word and the next line's
-    first change in word 2 or later. The jumps leave fill ranges that the
-    expander writes after the engine has moved on, so it finishes a line's
-    fills while the next line's first jump already waits.
+    first change in word 2 or later, at an even pixel up to last_start. The
+    jumps leave fill ranges that the expander writes after the engine has
+    moved on, so it finishes a line's fills while the next line's first jump
+    already waits.
     """
     lines = []
     for _ in range(count):
-        start = 64 + 2 * rng.randrange(16)
+        start = rng.randrange(64, last_start + 2, 2)
         dense = list(range(start, start + 2 * rng.randrange(240, 280), 2))
         jumps = sorted(rng.sample(range(dense[-1] + 64, 1980), 3))
         lines.append(tuple(dense + jumps + [rng.randrange(2016, WIDTH)]))
@@ -637,36 +638,53 @@ def lines_case():
     return case
 
 
+def slot_lines(count):
+    """Sparse lines whose first change has pixel bit 8 set.
+
+    Each line leaves 62 or 63 fill words, so four planes of them keep the
+    output port busy and every lane's next line waits for a slot while the
+    line before it is still writing its fills. A line takes two or three fill
+    queue entries in turn, so the line entries visit every entry of the
+    queue, and each descriptor leaves while an event with bit 8 set waits at
+    the expander's head.
+    """
+    return [(WIDTH - 2, WIDTH - 1) if index % 2 else (1000, 1001, WIDTH - 2, WIDTH - 1) for index in range(count)]
+
+
 def errors_case():
     # The good bands end every line in long fill ranges, so each lane also
-    # finishes a line's fills while the next line's first jump waits.
+    # finishes a line's fills while the next line's first jump waits. Their
+    # lines start anywhere in words 2 to 15, so that the event waiting at a
+    # descriptor push has bit 8 set or clear, as a band's last flag may be.
     rng = random.Random(400)
     tails = random.Random(410)
     note = "fill ranges at every line end, next line opening with a jump"
     bands = [
         bad_code_band(0, 0, texture(rng, 3, 400)),
-        good_band(0, 1, fill_tail_lines(tails, 3), note=note),
+        good_band(0, 1, fill_tail_lines(tails, 3, last_start=510), note=note),
         garbage_band(0, 2, texture(rng, 2, 400)),
-        good_band(0, 3, fill_tail_lines(tails, 2), note=note),
+        good_band(0, 3, fill_tail_lines(tails, 2, last_start=510), note=note),
         missing_eofb_band(rng, 1, 0),
-        good_band(1, 1, fill_tail_lines(tails, 3), note=note),
+        good_band(1, 1, fill_tail_lines(tails, 3, last_start=510), note=note),
         run_past_end_band(1, 2, texture(rng, 3, 400)),
-        good_band(1, 3, fill_tail_lines(tails, 2), note=note),
+        good_band(1, 3, fill_tail_lines(tails, 2, last_start=510), note=note),
         short_length_band(2, 0, texture(rng, 3, 400)),
-        good_band(2, 1, fill_tail_lines(tails, 3), note=note),
+        good_band(2, 1, fill_tail_lines(tails, 3, last_start=510), note=note),
         long_length_band(3, 0, texture(rng, 3, 400)),
-        good_band(3, 1, fill_tail_lines(tails, 3), note=note),
+        good_band(3, 1, fill_tail_lines(tails, 3, last_start=510), note=note),
         zeros_end_band(0, 4, length_header=5),
-        good_band(0, 5, fill_tail_lines(tails, 2), note=note),
+        good_band(0, 5, fill_tail_lines(tails, 2, last_start=510), note=note),
         eol_end_band(1, 4, length_header=4),
-        good_band(1, 5, fill_tail_lines(tails, 2), note=note),
+        good_band(1, 5, fill_tail_lines(tails, 2, last_start=510), note=note),
         zeros_end_band(2, 2),
-        good_band(2, 3, fill_tail_lines(tails, 2), note=note),
+        good_band(2, 3, fill_tail_lines(tails, 2, last_start=510), note=note),
         eol_end_band(3, 2),
-        good_band(3, 3, fill_tail_lines(tails, 2), note=note),
+        good_band(3, 3, fill_tail_lines(tails, 2, last_start=510), note=note),
         five_zeros_band(3, 4),
-        good_band(3, 5, fill_tail_lines(tails, 2), note=note),
+        good_band(3, 5, fill_tail_lines(tails, 2, last_start=510), note=note),
     ]
+    bands += [good_band(plane, 7, slot_lines(34), note="sparse lines, each one's descriptor behind the next line's first change")
+              for plane in range(chip.PLANES)]
     return Case("errors", bands)
 
 

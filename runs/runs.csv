@@ -72,3 +72,4 @@ signoff-10,closing make signoff from a clean clone of bed8bc1 (SIGNOFF PASS: 29 
 rtl-fill-03,RTL fill sweep (sixteen fill queue entries; spread 1-24 passes; 64-pixel family 1-25: lane times within bound; header after 24 jumps 272 against 271),not run,not run,not run,not run,not run,not run
 link-rule-01,link rule 2 on the RTL bench (LANES 3: 29305 to 43313 lines/s dense and 29193 to 41369 with C at 1 bit per change; LANES 4 unchanged: 51607 and 54763 in the sign-off bench),not run,not run,not run,not run,not run,not run
 rtl-code-error-01,RTL bench (errors case: data ending inside a line after six zeros or an EOL is a code error; the old RTL fails it with BAND_ERROR 0x0ff3 for 0x0cbf),not run,not run,not run,not run,not run,not run
+mutants-04,mutant draw on the release 1.2 RTL (26 of 30; control 16 of 20 after the errors case gains sparse bands that catch survivor 95; coverage 98.6%/97.4%),not run,not run,not run,not run,not run,not run
