@@ -388,19 +388,25 @@ own, with the pins as they are on the chip.
 Open items
 ----------
 
-The sign-off command passes release 1.1's closing run (runs/signoff-10).
-The chip is not signed off in full, because the release sign-off has not
-yet completed and the project's own line timing sweep fails. These items
-are open.
+The sign-off command passes release 1.1's closing run (runs/signoff-10),
+and the hand-off views of this document are release 1.1's. Release 1.2
+changes the RTL (see the release notes) and has not been signed off. The
+chip is not signed off in full, and these items are open.
 
 ===========================  ====================================================================
 item                         figure
 ===========================  ====================================================================
 release sign-off             ``signoff run --release`` has not completed on release 1.1. Its run
                              beside the closing sign-off was ended for lack of memory
-line timing                  a dense line after 13 to 15 long jumps takes 1 to 2 cycles over
-                             its own bound, with headers inside their limit (``make
-                             fill-sweep``, ``signoff/pending``)
+release 1.2                  not signed off
+line timing, long jumps      on release 1.1 a dense line after 13 to 15 long jumps takes 1 to 2
+                             cycles over its own bound. On release 1.2 the first
+                             vertical-coded line that ends in 24 jumps of 64 pixels, after
+                             its horizontal-coded copy, leaves its header one cycle past the
+                             bench's limit (``make fill-sweep``, ``signoff/pending``)
+line timing against the      lines with passes, long runs or VR3 chains over a dense reference
+requirement                  line take more than changes plus 16 cycles, by up to 1,025
+                             (``signoff/pending``)
 setup and hold margins       met with +0.014 ns at the slow corner and +0.015 ns at the fast
                              corner. Release 1.0 had +0.038 ns of hold
 Liberty models               no arc from ``out_clk`` to the output port. The ports reports

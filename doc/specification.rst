@@ -69,9 +69,10 @@ RTL freeze it had 82,491 logic cells (sign-off size check, buffers and ties
 aside, runs/signoff-03), with the engine's flags computed a cycle ahead
 86,609, with the expander's staged writes and the aligner's new pick
 85,953, with the dispatcher's lane pick in the copy cycle 86,018 (pass E),
-and with the expander's eight-entry fill queue, the registered lane clock
-request and the engine's kept register copies 89,215 (the same check on the
-current RTL, commit 3b73795). The flow synthesizes the chip
+with the expander's eight-entry fill queue, the registered lane clock
+request and the engine's kept register copies 89,215 (release 1.1, commit
+3b73795), and with the sixteen-entry fill queue and the decoder's EOL flag
+91,658 (release 1.2, commit e206be0, runs/droute-09). The flow synthesizes the chip
 flat with ABC's script for the 8.47 ns period, which duplicates logic on
 the long cones that the units' own runs did not time, and every flop that
 has no reset in the RTL takes a tie cell. The size check allows 1.5 times
@@ -86,7 +87,8 @@ chip, first freeze     82,491
 chip, engine flags     86,609
 chip, expander staged  85,953
 chip, lane pick        86,018
-chip, current RTL      89,215
+chip, release 1.1      89,215
+chip, release 1.2      91,658
 size check ceiling     93,000
 =====================  ==========
 
@@ -600,6 +602,12 @@ gate (review S-6), and the engine keeps a copy of its drop decision for each
 group of loads and a copy of its FIFO head for each pick (the one setup
 endpoint that release 1.0 missed, drop_word to b2_ready, ran through twelve
 fan-out buffers on these registers; runs/rtl-drop-01).
+
+It is frozen at commit e206be0 for release 1.2. The fill queue has sixteen
+entries, so a line that ends in many long jumps no longer holds the engine
+past its bound (runs/rtl-fill-03), and the decoder flags an end token that
+stands on six or more zeros, which the engine reports as a code error inside
+a line (runs/rtl-code-error-01).
 
 Implemented figures
 ~~~~~~~~~~~~~~~~~~~
