@@ -7,14 +7,30 @@ proc eco_figures {label} {
     dict set figures ${name}_wns [expr {1e9 * [sta::worst_slack_scene $scene_object $check]}]
     dict set figures ${name}_tns [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene_object $check]}]
   }
+  dict set figures core_wns [eco_core_wns]
   dict set figures slew [sta::max_slew_violation_count]
   dict set figures cap [sta::max_capacitance_violation_count]
   # sta::max_fanout_violation_count stops this OpenROAD with signal 11
   # (in sta::CheckFanouts::check), so fanout is left to sign-off.
   puts [format "eco %s: setup WNS (slow) %.3f ns, TNS %.3f ns; hold WNS (fast) %.3f ns, TNS %.3f ns" $label \
     [dict get $figures setup_wns] [dict get $figures setup_tns] [dict get $figures hold_wns] [dict get $figures hold_tns]]
+  puts [format "eco %s: setup WNS (slow) inside the core %.3f ns" $label [dict get $figures core_wns]]
   puts [format "eco %s: slew violations %d, capacitance %d" $label [dict get $figures slew] [dict get $figures cap]]
   return $figures
+}
+
+# Worst setup slack at the slow corner on an endpoint that is not a port
+# With both corners loaded the output ports read up to 1.5 ns worse than in
+# the sign-off's one-corner sessions (runs/ports-01), and a change of a few
+# ps there says nothing of the repair.
+proc eco_core_wns {} {
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+    if {![get_property [get_property $path_end endpoint] is_port]} {
+      return [get_property $path_end slack]
+    }
+  }
+  error "eco: no setup path ends inside the core"
 }
 
 proc eco_clean {figures} {
@@ -26,10 +42,13 @@ proc eco_clean {figures} {
 # reach the final database. Hold is left out of the comparison, because
 # with both corners loaded the fast corner's removal checks on the output
 # registers (core_clk_div2) read up to 0.3 ns worse than sign-off's, and
-# setup sizing on the datapath reset moves them further.
+# setup sizing on the datapath reset moves them further. Setup is compared
+# inside the core and in total, since the ports' worst slack is the
+# two-corner session's (droute-09: -1.821 to -1.823 ns at out_data[15]
+# rejected a repair that lifted the core).
 proc eco_worse {before after} {
   set worse {}
-  foreach key {setup_wns setup_tns} {
+  foreach key {core_wns setup_tns} {
     if {[dict get $after $key] < [dict get $before $key] - 0.001} {
       lappend worse "$key [format %.3f [dict get $before $key]] -> [format %.3f [dict get $after $key]]"
     }
