@@ -48,7 +48,7 @@ report_check_types -scenes slow -max_slew -max_capacitance -violators > $reports
 
 if {[eco_clean $before]} {
   puts "eco: nothing to fix, droute.odb passes through"
-  file copy -force $build_dir/droute.odb $build_dir/eco.odb
+  eco_pass_through $build_dir
   exit 0
 }
 
@@ -83,7 +83,7 @@ set changed [eco_changed_insts $placement]
 puts "eco: [llength $changed] new or resized cells"
 if {[llength $changed] == 0} {
   puts "eco: the repair changed nothing, droute.odb passes through"
-  file copy -force $build_dir/droute.odb $build_dir/eco.odb
+  eco_pass_through $build_dir
   exit 0
 }
 set locked [eco_lock $changed]
@@ -138,7 +138,7 @@ if {[llength $rejected] > 0} {
   # The rejected result is kept for inspection, and the routed database
   # goes on to the final stage unchanged.
   file rename -force $checked_db $build_dir/eco_rejected.odb
-  file copy -force $build_dir/droute.odb $build_dir/eco.odb
+  eco_pass_through $build_dir
   puts "eco: rejected ([join $rejected {, }]), kept as eco_rejected.odb; droute.odb passes through"
   exit 0
 }

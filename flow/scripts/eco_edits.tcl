@@ -61,6 +61,14 @@ proc eco_worse {before after} {
   return $worse
 }
 
+# droute.odb as the ECO stage's result
+# A copy keeps the source's time stamp to the second, which make then reads
+# as older than droute.odb, so every later make ran the stage again.
+proc eco_pass_through {build_dir} {
+  file copy -force $build_dir/droute.odb $build_dir/eco.odb
+  file mtime $build_dir/eco.odb [clock seconds]
+}
+
 # Master, location and orientation of every instance
 proc eco_snapshot {} {
   set snapshot [dict create]
