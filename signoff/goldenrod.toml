@@ -121,8 +121,8 @@ reason = "SAMPLE/PRELOAD and EXTEST capture the pins on tck, with pin values tha
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_link.overflow", "u_core.u_link_fifo.rd_gray", "u_core.u_link_fifo.wr_binary[4]", "u_core.u_link_fifo.wr_gray", "u_core.u_mbist.done", "u_core.u_mbist.running", "u_core.u_tap.mbist_start_toggle"]
-reason = "two-flop synchronizers: the link FIFO's Gray pointers and wrap bit, the receiver's overflow flag into core_clk, the TAP's MBIST start toggle into core_clk and the sequencer's running and done flags into tck"
+from = ["u_core.u_link.overflow", "u_core.u_link_fifo.rd_binary[4]", "u_core.u_link_fifo.rd_gray", "u_core.u_link_fifo.wr_binary[4]", "u_core.u_link_fifo.wr_gray", "u_core.u_mbist.done", "u_core.u_mbist.running", "u_core.u_tap.mbist_start_toggle"]
+reason = "two-flop synchronizers: the link FIFO's Gray pointers and wrap bits (a Gray pointer's top bit equals its binary pointer's, and synthesis may keep either register), the receiver's overflow flag into core_clk, the TAP's MBIST start toggle into core_clk and the sequencer's running and done flags into tck"
 
 [[crossing]]
 scheme = "synchroniser"
