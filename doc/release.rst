@@ -1,3 +1,68 @@
+Goldenrod-MMR release 1.2
+=========================
+
+Release 1.2 is in progress. Its RTL is frozen at commit e206be0. Its flow
+and hand-off scripts are those of release 1.1, and its ECO stage judges
+setup inside the core and no longer at the output ports (commit 613278f).
+It has not been signed off.
+
+What changes from release 1.1
+-----------------------------
+
+======================================  ==================================================================
+change                                  reason
+======================================  ==================================================================
+the expander's fill queue holds         a dense line after 13 to 15 long jumps took 1 to 2 cycles over its
+sixteen ranges (RTL)                    bound, and lines ending in 22 to 25 jumps of 64 pixels up to 4
+                                        over, because the eight entries filled while the jumps took every
+                                        port cycle (review R17-6, runs/rtl-fill-03)
+the decoder flags an end token on six   data that ended inside a line after six or more zeros, or on an
+or more zeros, and the engine reports   EOL, set the EOFB or length bit in place of the code bit
+a code error inside a line (RTL)        (runs/rtl-code-error-01)
+link rule 2 raises the count of a       with three lanes the plane that waited for a lane took every burst
+plane that waited for a lane            once its band opened, and the press ran at about 29,000 lines/s.
+(interface)                             The chip does not check the rule (runs/link-rule-01)
+sparse bands in the ``errors`` case     a new mutant of the fill queue's last flag survived the bench
+(verification)                          (runs/mutants-04)
+======================================  ==================================================================
+
+Runs so far
+-----------
+
+=====================================  ==========================================================
+run                                    result
+=====================================  ==========================================================
+bench, coverage and mutants            17 of 17 runs, 98.6% of lines and 97.4% of branches,
+on the RTL                             26 of 30 and 16 of 20 mutants (runs/mutants-04)
+fill sweep and code error case         runs/rtl-fill-03 and runs/rtl-code-error-01
+first layout, synthesis to GDS         0 overflow, 0 router violations, ECO rejected, 3 h 30
+                                       min (runs/droute-09)
+sign-off without DRC on it             SIGNOFF FAIL: 21 checks pass, slack, clocks, electrical
+                                       and crossings fail (runs/droute-09)
+CI (``.ci/run``, clean clone)          exit 0 in 34 min on eight cores (commit a882b04)
+=====================================  ==========================================================
+
+Open items
+----------
+
+=====================================  ==========================================================
+item                                   state
+=====================================  ==========================================================
+layout closure                         setup -0.621 ns (lane 3's engine, three weak drivers),
+                                       hold -0.646 ns on ``u_out.out_valid``'s scan input, clock
+                                       pin slew 466.7 ps on 14 pins, 3 pins over slew
+                                       (runs/droute-09)
+sign-off                               no closing ``make signoff``, no DRC and no release run
+line timing after long jumps           the first vertical-coded line that ends in 24 jumps of 64
+                                       pixels, after its horizontal-coded copy, leaves its header
+                                       272 cycles after the one before, one over the bench's limit
+                                       of 271, because each jump needs two port cycles
+                                       (``make fill-sweep``, in ``signoff/pending``)
+line timing against the requirement    lines with passes, long runs or VR3 chains over a dense
+                                       reference line take more than changes plus 16 cycles, by
+                                       up to 1,025 (in ``signoff/pending``)
+=====================================  ==========================================================
+
 Goldenrod-MMR release 1.1
 =========================
 
@@ -94,10 +159,8 @@ item                                   state
 =====================================  ==========================================================
 ``signoff run --release``              not completed on release 1.1 (runs/signoff-10)
 line timing                            a dense line after 13 to 15 long jumps takes 1 to 2 cycles
-                                       over its bound (``make fill-sweep``, in
-                                       ``signoff/pending``, review R17-6). runs/reading-01 on
-                                       branch next/reading-1.2 traces it to line ends in word 63
-                                       and proposes a change for the next RTL freeze
+                                       over its bound (``make fill-sweep``, review R17-6). Release
+                                       1.2's sixteen-entry fill queue mends it
 setup and hold margins                 met at +0.014 ns (slow corner) and +0.015 ns (fast
                                        corner), against release 1.0's +0.038 ns of hold
 Liberty models                         no arc from ``out_clk`` to the output port and none for

@@ -73,3 +73,6 @@ rtl-fill-03,RTL fill sweep (sixteen fill queue entries; spread 1-24 passes; 64-p
 link-rule-01,link rule 2 on the RTL bench (LANES 3: 29305 to 43313 lines/s dense and 29193 to 41369 with C at 1 bit per change; LANES 4 unchanged: 51607 and 54763 in the sign-off bench),not run,not run,not run,not run,not run,not run
 rtl-code-error-01,RTL bench (errors case: data ending inside a line after six zeros or an EOL is a code error; the old RTL fails it with BAND_ERROR 0x0ff3 for 0x0cbf),not run,not run,not run,not run,not run,not run
 mutants-04,mutant draw on the release 1.2 RTL (26 of 30; control 16 of 20 after the errors case gains sparse bands that catch survivor 95; coverage 98.6%/97.4%),not run,not run,not run,not run,not run,not run
+droute-09,final database of the release 1.2 RTL (e206be0; ECO rejected; sign-off without DRC: SIGNOFF FAIL with 21 passing; setup and hold are sign-off figures),-0.621,not run,-0.646,0,not run,3608882
+ci-11,make ci from a clean clone of 9427581 (.ci/run exit 0 in 32 min on eight cores; bench 17/17; early 4/4; scan gate check passes),not run,not run,not run,not run,not run,not run
+ci-12,make ci from a clean clone of a882b04 (.ci/run exit 0 in 34 min on eight cores),not run,not run,not run,not run,not run,not run

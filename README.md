@@ -22,16 +22,31 @@ the netlist checks. `signoff run --release` has not yet completed on
 release 1.1. Its run beside the closing sign-off was ended by the kernel
 for lack of memory, and it must run again on its own.
 
-The chip is not signed off in full, because the release sign-off has not
-completed and one of the project's own checks fails. A dense line that follows a line ending in 13 to 15 long jumps takes
-1 to 2 cycles more than its bound of changes plus 16 (`make fill-sweep`).
-The sign-off's bench has no such line, and every header stays inside its
-spacing limit. The miss is listed in `signoff/pending`, and
-runs/reading-01 (branch next/reading-1.2) traces it to line ends in word 63
-taking a fill queue entry. Setup and hold are met with about 15 ps to
-spare, and the hand-off's Liberty models have no arc from `out_clk`. Both
-releases are described in `doc/release.rst`, and each stays buildable from
-its commit.
+The RTL on main is release 1.2's, frozen at commit e206be0. It mends two
+faults of release 1.1. The expander's fill queue has sixteen entries, so a
+line that ends in many long jumps no longer holds the engine past its
+bound (runs/rtl-fill-03), and data that ends inside a line after six or
+more zero bits, or on an EOL, is a code error and not an EOFB or length
+error (runs/rtl-code-error-01). Its first layout (runs/droute-09) routed
+clean, but the sign-off without DRC fails on it: setup misses by 0.621 ns
+in lane 3's engine, hold by 0.646 ns on one scan input, and clock and pin
+slew on a few pins, which an ECO must mend before release 1.2's closing
+run. Until release 1.2 is signed off, the target table below gives release
+1.1's figures, and the table after it what has been run on release 1.2.
+
+The chip is not signed off in full. Release 1.1's release sign-off has not
+completed, and release 1.2 has not been signed off. Two line timing targets
+of the requirements are missed, and both stand in `signoff/pending`. Lines
+with passes, or with long runs or VR3 chains over a dense reference line,
+take more than their changes plus 16 cycles, by up to 1,025 cycles on an
+all-white line under a line of 2,048 changes (`line-bound`). On release
+1.2, the first vertical-coded line that ends in 24 jumps of 64 pixels,
+after its own horizontal-coded copy, leaves its header one cycle past the
+bench's limit and 10 cycles past its changes plus 16, because each jump
+needs two writes to the raster SRAM (`make fill-sweep`, `fill-sweep`).
+Release 1.1 meets setup and hold with about 15 ps to spare, and its
+hand-off's Liberty models have no arc from `out_clk`. The releases are
+described in `doc/release.rst`, and each stays buildable from its commit.
 
 ## Targets
 
@@ -68,6 +83,37 @@ release 1.0's closing run (runs/signoff-08, commit 8723e66).
 | hand-off views | every view from the final database | 27 files; the abstract and pad list checks pass, and the Liberty models, LEF, SDC and netlists equal those of signoff-09 (runs/signoff-10) | every view built in 8 min 54 s; the abstract and pad list checks pass |
 | release sign-off | SIGNOFF PASS under `--release` | not completed: its run beside the closing sign-off was ended for lack of memory (runs/signoff-10) | SIGNOFF FAIL on the open setup row alone, 29 checks pass (runs/release-01) |
 | line timing | at most changes plus 16 cycles on every line | not met on lines with passes, or with long runs or VR3 chains over a dense reference line. The worst is an all-white line under a line of 2,048 changes, whose bound is 1,041 cycles against 16, or 1,025 over (the `lines` case's bandstats, band C2 line 1, in `signoff/pending`). Dense halftone coded in vertical mode meets it (992 changes in 999 cycles, rtl-lane-check-01). Against the design's bound of tokens plus 16 plus extra reference reads, the bench gives dense_jumps 274, 284 and 288 cycles against 294, 301 and 311, the E-6 case 2,000 against 2,029 (rtl-fill-02); 1 to 2 cycles over after 13 to 15 long jumps (`make fill-sweep`, in `signoff/pending`, rtl-lane-check-01) | not met on the same lines; 10 to 13 cycles over after a dense line ending in long jumps |
+
+## Release 1.2 so far
+
+These figures are of release 1.2's RTL (commit e206be0) with the bench and
+cases of commit cb5cf39, and of its first layout (runs/droute-09). Each
+names its run. What the table leaves out has not been run on release 1.2.
+
+| target | required | release 1.2 |
+|---|---|---|
+| press throughput, dense halftone, four planes | at least 50,000 lines/s | 51,607 lines/s (runs/mutants-04) |
+| press throughput, plane C at 1 bit per change and M, Y, K at 3 | at least 50,000 lines/s | 54,763 lines/s (runs/mutants-04) |
+| line timing after long jumps | within the bound on every line | lane times within the bound from 1 to 24 spread jumps and 1 to 25 jumps of 64 pixels; one header 1 cycle past its limit after 24 jumps of 64 pixels (`make fill-sweep`, runs/rtl-fill-03, in `signoff/pending`) |
+| code error on zeros that end the data inside a line | rule 1 of the specification's decoding errors | the `errors` run passes with its five new bands, and the release 1.1 RTL fails it (runs/rtl-code-error-01) |
+| mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 26 of 30, 16 of 20 (runs/mutants-04) |
+| coverage | 90% of lines and branches | 98.6% of lines, 97.4% of branches (runs/mutants-04) |
+| cells | size check at most 93,000 logic cells | 91,658 logic cells (runs/droute-09) |
+| setup and hold, signed off | met at every corner in every mode | not met on the first layout: setup -0.621 ns at the slow corner on 35 endpoints, hold -0.646 ns on one scan input (runs/droute-09) |
+| global route | no overflow | 0 (runs/droute-09) |
+| detailed route | no violation | 0 violations and 0 antenna nets (runs/droute-09) |
+| slew, capacitance, fanout | within Liberty's and the SDC's limits | not met: 3 pins over their slew limit (runs/droute-09) |
+| clock pin slew at the typical corner | at most 150 ps | not met: 466.7 ps on 14 of 12,180 clock pins (runs/droute-09) |
+| LVS | clean | 29 of 29 on the first layout, in 3,819 s (runs/droute-09) |
+| DRC | clean | not run |
+| gate-level bench on the synthesized and final netlists | every run passes from three random starts and from all ones | 24 of 24 (runs/droute-09) |
+| static IR drop per rail at the peak | at most 1.6% | 0.66% on VDD and 0.53% on VSS (runs/droute-09) |
+| power on the dense-halftone workload | reported | 178.3 mW (runs/droute-09) |
+| scan chains | 8, lengths within 1% | 8 chains of 1,480 to 1,487 flip-flops (0.47%), each shifts its expected delay on the final netlist (runs/droute-09) |
+| MBIST through the TAP on the netlist | March C- on 13 SRAMs within 50,000 cycles | 5,195 cycles on the final netlist, every macro passes; a stuck bit is reported at its macro and address (runs/droute-09) |
+| no unknown control output after reset | none | passes on the final netlist (runs/droute-09) |
+| hand-off views | every view from the final database | 27 files from the first layout, whose abstract and pad list checks pass; they are not release views, since that layout is not signed off (runs/droute-09) |
+| release sign-off | SIGNOFF PASS under `--release` | not run |
 
 ## Using the repository
 
