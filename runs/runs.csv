@@ -76,3 +76,4 @@ mutants-04,mutant draw on the release 1.2 RTL (26 of 30; control 16 of 20 after 
 droute-09,final database of the release 1.2 RTL (e206be0; ECO rejected; sign-off without DRC: SIGNOFF FAIL with 21 passing; setup and hold are sign-off figures),-0.621,not run,-0.646,0,not run,3608882
 ci-11,make ci from a clean clone of 9427581 (.ci/run exit 0 in 32 min on eight cores; bench 17/17; early 4/4; scan gate check passes),not run,not run,not run,not run,not run,not run
 ci-12,make ci from a clean clone of a882b04 (.ci/run exit 0 in 34 min on eight cores),not run,not run,not run,not run,not run,not run
+eco-09,ECO stage on droute-09 with the output registers left out of its judgement (accepted; 148 cells; sign-off slack/clocks/electrical only; not a release layout),0.066,not run,-0.646,0,0 (router),not run
