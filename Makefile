@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 CONFIG := signoff/goldenrod.toml
 
-.PHONY: all cases rtl-check bench inside engine-proof mutant-proofs fill-sweep early ci signoff model clean
+.PHONY: all cases rtl-check bench inside expander-bench engine-proof mutant-proofs fill-sweep early ci signoff model clean
 
 all: place
 
@@ -41,6 +41,26 @@ bench:
 inside:
 	python3 tests/inside/run_inside.py --build build/inside --jobs 4
 
+# The expander alone, read by a merger model at the earliest cycles that the
+# merger allows, while lines that write a word in every cycle follow each
+# released line. The chip's runs never bring the merger's reads close to a
+# pending fill, so only this bench exercises that priority.
+EXPANDER_BENCH := build/expander_bench
+
+expander-bench:
+	mkdir -p $(EXPANDER_BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module expander_tb \
+	  --Mdir $(EXPANDER_BENCH)/obj -o expander_tb rtl/raster_expander.sv tb/lane_check.sv tb/expander_tb.sv \
+	  > $(EXPANDER_BENCH)/build.log 2>&1
+	for jumps in 4 12 24; do \
+	  for turnaround in 0 5; do \
+	    log=$(EXPANDER_BENCH)/jumps$$jumps-turnaround$$turnaround.log; \
+	    $(EXPANDER_BENCH)/obj/expander_tb +jumps=$$jumps +turnaround=$$turnaround > $$log 2>&1; \
+	    echo "jumps $$jumps, turnaround $$turnaround: $$(grep -h '^expander bench' $$log)"; \
+	    grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log || exit 1; \
+	  done; \
+	done
+
 # Proof of the engine's readiness flags and register copies, bounded (bmc)
 # and by induction (prove). Only PASS counts, so a timeout or an undecided
 # induction fails as well.
@@ -71,9 +91,10 @@ mutant-proofs:
 	  test "$$(cut -d ' ' -f 1 $(MUTANT_PROOF_DIR)/$${proof}_bad/status)" = FAIL || exit 1; \
 	done
 
-# Lines that end in long jumps against the line bound (review R17-6): 1 to
-# 24 jumps spread over the words after a dense part, and 1 to 25 jumps of
-# 64 pixels. Both families run even when the first fails.
+# Lines that end in long jumps against the line bound, and their headers
+# against changes plus 16 (review R17-6): 1 to 24 jumps spread over the
+# words after a dense part, and 1 to 25 jumps of 64 pixels. Both families
+# run even when the first fails.
 fill-sweep: inside
 	status=0; \
 	python3 tests/sweeps/fill_jumps.py --family spread --bench build/inside/obj/bench --work build/sweeps/fill_spread || status=1; \
@@ -85,7 +106,7 @@ early: place
 	signoff run $(CONFIG) --early build/flow/place/goldenrod_mmr.odb
 
 # What CI runs on every landing
-ci: rtl-check bench inside engine-proof mutant-proofs place check-floorplan early scan-gate-sim
+ci: rtl-check bench inside expander-bench engine-proof mutant-proofs place check-floorplan early scan-gate-sim
 
 # Every level from a clean checkout to GDS, then the whole sign-off, the
 # MBIST drop variant and the netlist checks on the final netlist. Every step

@@ -402,12 +402,14 @@ holds the bench fix of commit 0669e76 (runs/gatesim-01).
      - Eight entries absorb a few long jumps, but the specification bounds
        neither the jumps at a line's end nor the header timing that follows.
      - risk
-     - The queue has sixteen entries. A sweep of lines that end in 1 to 24
-       spread jumps and 1 to 25 jumps of 64 pixels holds each line's lane
-       time and header to its bound. The header after 24 jumps of 64 pixels
-       is one cycle past its limit, since each jump needs two port cycles,
-       and that miss is listed in ``signoff/pending``.
-     - ``make fill-sweep`` (runs/rtl-fill-03)
+     - The queue has sixteen entries, and a line's descriptor leaves before
+       its fills, so its header no longer waits for the second port cycle
+       of each jump. A sweep of lines that end in 1 to 24 spread jumps and
+       1 to 25 jumps of 64 pixels holds each line's lane time to its bound
+       and each vertical-coded line's header to its changes plus 16. Lines
+       with 24 such jumps are paced by the output port, 264 cycles apart
+       against 262, and that miss is listed in ``signoff/pending``.
+     - ``make fill-sweep`` (runs/rtl-fill-04)
    * - R17-7
      - The registered clock request is safe only while each staging register
        is set in a cycle whose clock was already requested, and nothing

@@ -400,10 +400,10 @@ release sign-off             ``signoff run --release`` has not completed on rele
                              beside the closing sign-off was ended for lack of memory
 release 1.2                  not signed off
 line timing, long jumps      on release 1.1 a dense line after 13 to 15 long jumps takes 1 to 2
-                             cycles over its own bound. On release 1.2 the first
-                             vertical-coded line that ends in 24 jumps of 64 pixels, after
-                             its horizontal-coded copy, leaves its header one cycle past the
-                             bench's limit (``make fill-sweep``, ``signoff/pending``)
+                             cycles over its own bound. Lines that end in 24 jumps of 64
+                             pixels have their headers 264 cycles apart, 2 over changes plus
+                             16, since the output port paces them (``make fill-sweep``,
+                             ``signoff/pending``)
 line timing against the      lines with passes, long runs or VR3 chains over a dense reference
 requirement                  line take more than changes plus 16 cycles, by up to 1,025
                              (``signoff/pending``)

@@ -221,8 +221,7 @@ A change or pass that lands in the word being built or the next one is
 applied to that word. One that lands further on leaves the words in between
 as a fill range of one colour, and the line end leaves one up to word 63. The
 ranges wait in a sixteen-entry fill queue and are written one word per cycle
-whenever no change word needs the port, and a line's descriptor follows its
-last range. The depth comes from lines that end in long jumps. Each jump
+whenever no change word needs the port. The depth comes from lines that end in long jumps. Each jump
 writes the word that it leaves and leaves a range behind it, so while the
 jumps arrive one per cycle the port has no free cycle and the ranges pile up.
 Sixteen entries, with the event FIFO in front, take a line that ends in 25
@@ -240,6 +239,31 @@ and is written at the end of that cycle. A descriptor pushed in cycle n enters
 the FIFO at the end of cycle n+1, and it is pushed at the earliest in the cycle
 after the decision on the line's last word, so the merger never sees a
 descriptor before that word is written.
+
+A line's descriptor does not wait for its fill words. Once the line has
+ended and every older line is filled, its descriptor is pushed as soon as
+words 0 and 1 are written, and its remaining fills follow in the free port
+cycles of the next line. The merger reads words 0 and 1 of a line back to
+back, but holds at most two words read ahead, so it reads every later word
+only after sending one, at least four cycles apart. The lane registers the
+merger's reads of its raster SRAM, and when the last one comes within two
+words of the released line's lowest pending fill word, fills take the port
+ahead of the next line's change words. The next line is therefore held only
+when it needs every port cycle while the merger is close behind the fills.
+For example, a line that ends in 24 jumps of 64 pixels still has about 20
+fill words queued above word 16 when its descriptor leaves. The next line
+writes a word only every 16 cycles or so in its dense part, so the fills are
+done long before the merger reaches word 16, about 70 cycles after the push.
+
+The margins come from the pipelines. A fill decided in cycle n is written at
+the end of cycle n+2, and a read issued in cycle m samples the SRAM at the end
+of cycle m+1, so the read sees the fill if m is at least n+2. A read of word w
+in cycle m reaches the lane's register in cycle m+2 and gives fills the port
+from cycle m+3, by which time every word below w+2 has been written the same
+way, so word w+2 is decided in cycle m+3 at the latest and read no earlier
+than m+8, three cycles to spare. Words 0 and 1 are read in cycles p+4 and
+p+5 at the earliest after a push in cycle p, before any read can act, so they
+are written first, with the same priority over the next line if needed.
 
 Cycle bound
 ~~~~~~~~~~~
@@ -285,25 +309,24 @@ registers add a cycle of latency to each word write and each descriptor, and
 nothing to this rate.
 
 The fill queue keeps the engine within this bound on lines that end in long
-jumps. In the fill sweep (``make fill-sweep``, runs/rtl-fill-03), lines that
+jumps. In the fill sweep (``make fill-sweep``, runs/rtl-fill-04), lines that
 end in 1 to 24 jumps spread over the words after a dense part are never held,
 and lines that end in 1 to 25 jumps of 64 pixels are held for at most 6
 cycles, inside their overhead. A line that changes only in its last word,
 followed by a line that is dense from word 2, is not held at all (review E-6).
 
-The header of such a line can still leave late. Its jumps need two port
-cycles each, one for the word that a jump leaves and one for the range
-behind it, against one engine cycle, and the descriptor waits for the line's
-last fill word. Where the line before it had no such backlog, for example
-the same line coded in horizontal mode, the header follows the one before by
-the line's engine time plus the backlog. With 24 jumps of 64 pixels that is
-272 cycles, one more than the testbench's limit of the bound plus 8 and 10
-more than the line's changes plus 16. More entries do not help, since the
-port is the limit: with 32 entries the same header is 274 cycles after the
-one before (runs/rtl-fill-03). This miss stands in ``signoff/pending`` as
-``fill-sweep``. Lines of one plane that are shorter than a line's output
-time of 264 cycles are paced by the output port instead, which the
-testbench's limit allows for.
+Because a descriptor leaves before the line's fills, the header of such a
+line no longer waits for the two port cycles that each jump needs. The sweep
+holds the header of every line coded in vertical mode to the requirement. It
+must follow the header before it by at most the line's changes plus 16
+cycles where that is at least the 258 cycles that the port takes for the
+129 words of the line before, and by the output time of 264 cycles where
+it is less. Lines that end in 1 to 23 jumps of 64 pixels meet it with 5 to 9
+cycles to spare, and lines that end in 25 leave at the output time. With 24
+jumps a line has 246 changes, and its header is 264 cycles after the one
+before, 2 more than its changes plus 16, because the merger's turnaround
+from a line's last word to the next header adds 6 cycles to the port's 258.
+This miss stands in ``signoff/pending`` as ``fill-sweep``.
 
 Decoding errors
 ~~~~~~~~~~~~~~~

@@ -211,6 +211,8 @@ module decode_lane (
     .line_last    (line_last),
     .line_slot    (line_slot),
     .line_pop     (line_pop),
+    .read_men     (raster_men),
+    .read_addr    (raster_addr),
     .busy         (expander_busy),
     .staging_busy (expander_staging_busy)
   );

@@ -5,8 +5,10 @@
 // word being built and writes that word when an event lands in a later word.
 // Words that hold no change are queued as fill ranges and written in the
 // cycles the port is free, so a line takes about max(events, 64) cycles. A
-// line's descriptor follows its last fill word through a staging register,
-// and a band-end marker follows the band's lines.
+// line's descriptor may leave while its own fills are still queued, and the
+// fills then take the port ahead of the next line's words whenever the
+// merger's reads of that slot come close to them. A band-end marker follows
+// the band's lines.
 module raster_expander (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,6 +30,9 @@ module raster_expander (
   output logic        line_last,
   output logic [1:0]  line_slot,
   input  logic        line_pop,
+
+  input  logic        read_men,
+  input  logic [7:0]  read_addr,
 
   output logic        busy,
   output logic        staging_busy
@@ -114,7 +119,6 @@ module raster_expander (
   logic [FILL_DEPTH-1:0][5:0] fill_to;
   logic [FILL_DEPTH-1:0]      fill_colour;
   logic [FILL_DEPTH-1:0]      fill_line;
-  logic [FILL_DEPTH-1:0]      fill_last;
   logic [1:0]      fill_plane;
   logic [5:0]      fill_band;
   logic [9:0]      fill_number;
@@ -146,6 +150,7 @@ module raster_expander (
   logic        fill_push_line;
   logic        band_end;
   logic        band_end_partial;
+  logic        fill_urgent;
 
   assign change_word = head_data[10:5];
   assign change_mask = 32'hffff_ffff >> head_data[4:0];
@@ -220,11 +225,11 @@ module raster_expander (
     band_end = 1'b0;
     if (head_valid) begin
       if (head_kind == EVENT_CHANGE || head_kind == EVENT_PASS) begin
-        apply = slot_ready && (same_word || next_word || !fill_full);
+        apply = slot_ready && (same_word || !fill_urgent && (next_word || !fill_full));
         apply_write = apply && !same_word;
         fill_push = apply && !same_word && !next_word;
       end else if (head_kind == EVENT_LINE) begin
-        apply = slot_ready && !fill_full;
+        apply = slot_ready && !fill_full && !fill_urgent;
         apply_write = apply;
         fill_push = apply;
         fill_push_line = apply;
@@ -318,6 +323,10 @@ module raster_expander (
   logic [5:0] fill_to_head;
   logic       fill_colour_head;
   logic       fill_line_head;
+  logic [2:0] lines_ended;
+  logic       head_ended;
+  logic       head_released;
+  logic       line_release;
 
   assign fill_slot_head = fill_slot[fill_head];
   assign fill_from_head = fill_from[fill_head];
@@ -325,9 +334,17 @@ module raster_expander (
   assign fill_colour_head = fill_colour[fill_head];
   assign fill_line_head = fill_line[fill_head];
 
+  // Early release
+  // The head range belongs to the oldest line that is not filled, and that
+  // line has ended once any line range is queued. Its descriptor may leave as
+  // soon as words 0 and 1 are written, because the merger reads those two
+  // back to back and the read priority below cannot act on them in time.
+  assign head_ended = lines_ended != 3'd0;
+  assign line_release = head_ended && !head_released && line_room && fill_from_head[6:1] != 6'd0;
+
   assign fill_empty = fill_from_head > {1'b0, fill_to_head};
   assign fill_write = fill_any && !fill_empty && !apply_write;
-  assign fill_done = fill_any && fill_empty && line_room;
+  assign fill_done = fill_any && fill_empty && (head_released || line_release);
   assign fill_pop = fill_done || (fill_write && !fill_line_head && fill_from_head[5:0] == fill_to_head);
 
   logic [FILL_BITS:0] fill_count_next;
@@ -362,23 +379,78 @@ module raster_expander (
         fill_to[entry] <= fill_push_line ? 6'd63 : change_word - 6'd1;
         fill_colour[entry] <= colour;
         fill_line[entry] <= fill_push_line;
-        fill_last[entry] <= head_data[8];
       end else if (fill_write && fill_head == FILL_BITS'(entry)) begin
         fill_from[entry] <= fill_from_next;
       end
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lines_ended <= '0;
+      head_released <= 1'b0;
+    end else begin
+      lines_ended <= lines_ended + {2'b00, fill_push_line} - {2'b00, fill_done};
+      if (fill_done)
+        head_released <= 1'b0;
+      else if (line_release)
+        head_released <= 1'b1;
+    end
+  end
+
+  // Read priority
+  // We keep the merger's latest read of this lane's raster SRAM. A read
+  // issued in cycle n is on port B in cycle n+1 and in read_word from cycle
+  // n+2, so fill_urgent acts in cycle n+3 and a fill decided then is seen
+  // by reads issued from cycle n+5. Words 2 and up are read at least four
+  // cycles apart, so fills that take the port from a read two words below
+  // the lowest pending word always stay ahead of the reads.
+  localparam logic [6:0] READ_MARGIN = 7'd2;
+
+  logic       read_seen;
+  logic [7:0] read_word;
+  logic       read_close;
+  logic       release_close;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      read_seen <= 1'b0;
+    else if (read_men)
+      read_seen <= 1'b1;
+    else if (line_taken)
+      read_seen <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_men)
+      read_word <= read_addr;
+  end
+
+  assign read_close = head_released && fill_any && !fill_empty && read_seen && read_word[7:6] == fill_slot_head
+                      && {1'b0, read_word[5:0]} + READ_MARGIN >= fill_from_head;
+  assign release_close = head_ended && !head_released && fill_from_head[6:1] == 6'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      fill_urgent <= 1'b0;
+    else
+      fill_urgent <= read_close || release_close;
+  end
+
   // Descriptor fields of the head line
   // A band end waits for an empty queue, so every queued range belongs to one
   // band and we keep its plane and band once. Lines leave the queue in order,
-  // so the head line's number is the count of lines already filled.
+  // so the head line's number is the count of lines already filled. The last
+  // flag is kept by slot, since a released line's head range may be an
+  // earlier range of that line and not its line range.
+  logic [3:0] slot_last;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       fill_number <= '0;
     else if (band_end)
       fill_number <= '0;
-    else if (fill_done && fill_line_head)
+    else if (fill_done)
       fill_number <= fill_number + 10'd1;
   end
 
@@ -386,6 +458,7 @@ module raster_expander (
     if (fill_push_line) begin
       fill_plane <= head_data[7:6];
       fill_band <= head_data[5:0];
+      slot_last[line_slot_now] <= head_data[8];
     end
   end
 
@@ -432,10 +505,10 @@ module raster_expander (
   // enters the FIFO, to keep the push decision off the FIFO's write enables.
   // line_held counts the staged entry too, so room is never promised twice.
   assign line_room = line_held != 4'd8;
-  assign line_push = fill_done && fill_line_head || band_end;
+  assign line_push = line_release || band_end;
   assign line_push_entry = band_end ?
                            {1'b1, head_data[7:6], head_data[5:0], line_count, 1'b0, 2'b00} :
-                           {1'b0, fill_plane, fill_band, fill_number, fill_last[fill_head], fill_slot_head};
+                           {1'b0, fill_plane, fill_band, fill_number, slot_last[fill_slot_head], fill_slot_head};
   assign line_taken = line_pop && line_valid;
   assign line_popped = line_taken && !line_marker;
   assign line_valid = line_count_queued != 4'd0;

@@ -77,3 +77,4 @@ droute-09,final database of the release 1.2 RTL (e206be0; ECO rejected; sign-off
 ci-11,make ci from a clean clone of 9427581 (.ci/run exit 0 in 32 min on eight cores; bench 17/17; early 4/4; scan gate check passes),not run,not run,not run,not run,not run,not run
 ci-12,make ci from a clean clone of a882b04 (.ci/run exit 0 in 34 min on eight cores),not run,not run,not run,not run,not run,not run
 eco-09,ECO stage on droute-09 with the output registers left out of its judgement (accepted; 148 cells; sign-off slack/clocks/electrical only; not a release layout),0.066,not run,-0.646,0,0 (router),not run
+rtl-fill-04,RTL fill sweep and bench (descriptor before its fills; 64-pixel family headers within changes plus 16 from 1 to 23 jumps and 264 against 262 at 24; bench 17/17; mutants 26 of 30 and 16 of 20; coverage 98.6%/97.4%),not run,not run,not run,not run,not run,not run

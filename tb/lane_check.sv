@@ -1,9 +1,10 @@
-// Expander fill queue, descriptor tags and lane clock request, in every lane
+// Expander fill queue, descriptor tags, raster reads and lane clock request, in every lane
 `timescale 1ns / 1ps
 
 package lane_check_registry;
   int expanders = 0;
   int requests = 0;
+  int rasters = 0;
   longint staging_cycles[4];
 endpackage
 
@@ -32,6 +33,10 @@ module lane_check #(
 
   input logic        apply_write,
   input logic        fill_write,
+  input logic        fill_empty,
+  input logic        fill_urgent,
+  input logic        read_close,
+  input logic        release_close,
   input logic        line_push,
   input logic        band_end,
   input logic [21:0] line_push_entry,
@@ -88,6 +93,11 @@ module lane_check #(
   longint kept_first_lines = 0;
   longint full_cycles = 0;
   longint staging_loads = 0;
+  longint early_releases = 0;
+  longint urgent_cycles = 0;
+  longint urgent_writes = 0;
+  longint read_close_cycles = 0;
+  longint release_close_cycles = 0;
   int     most_queued = 0;
   int     longest_gap = 0;
 
@@ -95,6 +105,7 @@ module lane_check #(
   longint line_clock = 0;
   longint last_line_event = -1;
   longint held_cycles = 0;
+  longint line_urgent_cycles = 0;
   int     line_index = 0;
 
   always @(posedge clk or negedge rst_n) begin
@@ -130,6 +141,19 @@ module lane_check #(
       if (line_push || apply_write || fill_write)
         staging_loads++;
 
+      // Early releases and read priority
+      if (line_push && !band_end && fill_any && !fill_empty)
+        early_releases++;
+      if (fill_urgent) begin
+        urgent_cycles++;
+        if (fill_write)
+          urgent_writes++;
+      end
+      if (read_close)
+        read_close_cycles++;
+      if (release_close)
+        release_close_cycles++;
+
       // Descriptor tags
       // A band's first line event may meet its own ranges with the previous
       // band's tag still kept, so the kept tag is only compared while a line
@@ -161,16 +185,19 @@ module lane_check #(
       // Line times
       if (!event_ready)
         held_cycles++;
+      if (fill_urgent)
+        line_urgent_cycles++;
       if (event_valid && event_kind == EVENT_LINE) begin
         if (last_line_event >= 0) begin
           if (line_clock - last_line_event > longest_gap)
             longest_gap = int'(line_clock - last_line_event);
           if (trace_lines)
-            $display("lane line, lane %0d: line %0d, %0d cycles, held %0d", lane, line_index,
-                     line_clock - last_line_event, held_cycles);
+            $display("lane line, lane %0d: line %0d, %0d cycles, held %0d, fill priority %0d", lane, line_index,
+                     line_clock - last_line_event, held_cycles, line_urgent_cycles);
         end
         last_line_event = line_clock;
         held_cycles = 0;
+        line_urgent_cycles = 0;
         line_index++;
       end
       if (event_valid && event_kind == EVENT_BAND) begin
@@ -181,9 +208,10 @@ module lane_check #(
   end
 
   final
-    $display("lane check, lane %0d: %0d cycles, %0d descriptors matched, %0d line events against a queued line's tag (%0d first lines of a band left out), at most %0d ranges queued, %0d cycles full, %0d staging loads with busy, %0d core_clk cycles of staging with the clock requested, longest gap between line events %0d cycles",
+    $display("lane check, lane %0d: %0d cycles, %0d descriptors matched, %0d line events against a queued line's tag (%0d first lines of a band left out), at most %0d ranges queued, %0d cycles full, %0d staging loads with busy, %0d core_clk cycles of staging with the clock requested, longest gap between line events %0d cycles, %0d descriptors released before their fills, %0d cycles of fill priority with %0d fill writes (%0d cycles of reads close to a fill, %0d of a release waiting for words 0 and 1)",
              lane, cycles, descriptors, kept_compared, kept_first_lines, most_queued, full_cycles, staging_loads,
-             lane_check_registry::staging_cycles[lane < 0 ? 0 : lane], longest_gap);
+             lane_check_registry::staging_cycles[lane < 0 ? 0 : lane], longest_gap, early_releases, urgent_cycles,
+             urgent_writes, read_close_cycles, release_close_cycles);
 
 endmodule
 
@@ -221,6 +249,123 @@ module lane_request_check (
 
 endmodule
 
+// Merger reads against the expander's writes
+// Every word that the merger reads must have been written since its slot
+// was last taken, at an earlier clock edge than the read. Port A is sampled
+// on the lane clock and port B on core_clk. A word decided in the cycle of a
+// take is written at the third edge after it, so the take clears the slot
+// at that edge, just before its write is recorded. Words still in flight from
+// the slot's previous line (a dropped one) then do not count for the new line.
+module raster_read_check (
+  input logic       clk,
+  input logic       core_clk,
+  input logic       rst_n,
+  input logic       bist_en,
+
+  input logic       slot_take,
+  input logic [1:0] slot_taken,
+
+  input logic       write_men,
+  input logic [7:0] write_addr,
+  input logic       read_men,
+  input logic [7:0] read_addr
+);
+
+  int lane = -1;
+  bit trace_reads;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int i = 0; i + 7 < path.len(); i++)
+      if (path.substr(i, i + 6) == "g_lane[")
+        lane = path.substr(i + 7, path.len() - 1).atoi();
+    lane_check_registry::rasters++;
+    trace_reads = $test$plusargs("raster_reads");
+  end
+
+  realtime written_at[256];
+  logic [1:0] take_delay;
+  logic [1:0] take_slot[2];
+  longint reads = 0;
+  longint writes = 0;
+  longint takes = 0;
+  realtime closest = 1.0e9;
+
+  initial
+    for (int address = 0; address < 256; address++)
+      written_at[address] = -1.0;
+
+  // Writes and takes
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_delay = '0;
+    end else begin
+      if (take_delay[1]) begin
+        takes++;
+        for (int word = 0; word < 64; word++)
+          written_at[64 * take_slot[1] + word] = -1.0;
+      end
+      take_delay = {take_delay[0], slot_take === 1'b1};
+      take_slot[1] = take_slot[0];
+      take_slot[0] = slot_taken;
+      if (write_men === 1'b1 && !bist_en) begin
+        writes++;
+        written_at[write_addr] = $realtime;
+      end
+    end
+  end
+
+  // Reads
+  always @(posedge core_clk) begin
+    if (rst_n === 1'b1 && read_men === 1'b1 && !bist_en) begin
+      reads++;
+      if (written_at[read_addr] < 0.0 || written_at[read_addr] >= $realtime) begin
+        $display("BENCH FAIL %0t ns: lane %0d merger reads slot %0d word %0d, %s", $time, lane, read_addr[7:6],
+                 read_addr[5:0], written_at[read_addr] < 0.0 ? "not written since the slot was taken"
+                                                            : "written at the same edge");
+        $fatal(1, "raster read check failed in lane %0d", lane);
+      end
+      if ($realtime - written_at[read_addr] < closest)
+        closest = $realtime - written_at[read_addr];
+      if (trace_reads)
+        $display("raster read, lane %0d: slot %0d word %0d at %0t ns, written %0.2f ns before", lane,
+                 read_addr[7:6], read_addr[5:0], $time, $realtime - written_at[read_addr]);
+    end
+  end
+
+  final
+    $display("raster check, lane %0d: %0d reads of %0d words written in %0d slot takes, closest read %0.2f ns after its write",
+             lane, reads, writes, takes, reads == 0 ? 0.0 : closest);
+
+endmodule
+
+// Header times for the sweeps, in core_clk cycles
+module header_trace (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       stage_header,
+  input logic [1:0] send_lane,
+  input logic [1:0] send_plane,
+  input logic [5:0] send_band,
+  input logic [9:0] send_number
+);
+
+  bit trace;
+  longint cycle = 0;
+
+  initial
+    trace = $test$plusargs("lane_lines");
+
+  always @(posedge clk) begin
+    cycle++;
+    if (trace && rst_n === 1'b1 && stage_header === 1'b1)
+      $display("merger header: plane %0d band %0d line %0d lane %0d at cycle %0d", send_plane, send_band,
+               send_number, send_lane, cycle);
+  end
+
+endmodule
+
 // Guard against a silent skip
 // The core exists only in the RTL build, so there it asks for both checks in
 // every lane.
@@ -230,9 +375,11 @@ module lane_check_core (
 
   initial begin
     #1;
-    if (lane_check_registry::expanders != lanes || lane_check_registry::requests != lanes || lanes < 4) begin
-      $display("BENCH FAIL %0t ns: %0d expander and %0d clock request checks bound in a core of %0d lanes",
-               $time, lane_check_registry::expanders, lane_check_registry::requests, lanes);
+    if (lane_check_registry::expanders != lanes || lane_check_registry::requests != lanes ||
+        lane_check_registry::rasters != lanes || lanes < 4) begin
+      $display("BENCH FAIL %0t ns: %0d expander, %0d clock request and %0d raster read checks bound in a core of %0d lanes",
+               $time, lane_check_registry::expanders, lane_check_registry::requests, lane_check_registry::rasters,
+               lanes);
       $fatal(1, "lane check missing");
     end
   end
@@ -258,6 +405,10 @@ bind raster_expander lane_check #(.FILL_DEPTH(FILL_DEPTH)) lane_check (
   .head_data       (head_data),
   .apply_write     (apply_write),
   .fill_write      (fill_write),
+  .fill_empty      (fill_empty),
+  .fill_urgent     (fill_urgent),
+  .read_close      (read_close),
+  .release_close   (release_close),
   .line_push       (line_push),
   .band_end        (band_end),
   .line_push_entry (line_push_entry),
@@ -272,4 +423,27 @@ bind decode_lane lane_request_check lane_request_check (
 
 bind goldenrod_core lane_check_core lane_check_core (
   .lanes (LANES)
+);
+
+bind decode_lane raster_read_check raster_read_check (
+  .clk        (clk),
+  .core_clk   (core_clk),
+  .rst_n      (rst_n),
+  .bist_en    (bist_en),
+  .slot_take  (u_expander.apply && !u_expander.line_open && u_expander.head_kind != 2'd2),
+  .slot_taken (u_expander.next_slot),
+  .write_men  (write_men),
+  .write_addr (write_addr),
+  .read_men   (raster_men),
+  .read_addr  (raster_addr)
+);
+
+bind output_merger header_trace header_trace (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .stage_header (stage_header),
+  .send_lane    (send_lane),
+  .send_plane   (send_plane),
+  .send_band    (send_band),
+  .send_number  (send_number)
 );

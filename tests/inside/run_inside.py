@@ -52,18 +52,20 @@ def run_one(binary, plusargs, period, log_dir):
     bad = [line for line in lines if "BENCH FAIL" in line or "%Error" in line or "Assertion failed" in line]
     engines = [line for line in lines if line.startswith("engine check, lane ")]
     expanders = [line for line in lines if line.startswith("lane check, lane ")]
+    rasters = [line for line in lines if line.startswith("raster check, lane ")]
     clocks = [line for line in lines if line.startswith("clock_check: ")]
     if result is None or result.returncode != 0 or bad:
         reason = bad[0] if bad else (lines[-1] if lines else "no output")
         return name, False, reason
     if "BENCH PASS" not in lines:
         return name, False, "no BENCH PASS line"
-    if len(engines) != 4 or len(expanders) != 4 or len(clocks) != 1:
-        return name, False, (f"{len(engines)} engine, {len(expanders)} lane and {len(clocks)} clock checker "
-                             "summaries, expected 4, 4 and 1")
+    if len(engines) != 4 or len(expanders) != 4 or len(rasters) != 4 or len(clocks) != 1:
+        return name, False, (f"{len(engines)} engine, {len(expanders)} lane, {len(rasters)} raster and "
+                             f"{len(clocks)} clock checker summaries, expected 4, 4, 4 and 1")
     compared = sum(int(re.search(r": (\d+) vertical and (\d+) pass", line).group(1)) +
                    int(re.search(r": (\d+) vertical and (\d+) pass", line).group(2)) for line in engines)
-    return name, True, f"{compared} flag compares in 4 engines, clock checker ran"
+    reads = sum(int(re.search(r": (\d+) reads of", line).group(1)) for line in rasters)
+    return name, True, f"{compared} flag compares in 4 engines, {reads} raster reads checked, clock checker ran"
 
 
 def main():

@@ -18,6 +18,11 @@ DENSE_START = 64
 DENSE_CHANGES = 190
 LAST_WORD = 63
 PERIOD_NS = 8.47
+# No header can follow the one before sooner than that line's 129 words on
+# the output port, two core_clk cycles each, and the merger adds 6 cycles of
+# turnaround between lines
+PORT_CYCLES = 258
+OUTPUT_TIME = 264
 
 
 # Case lines
@@ -83,8 +88,9 @@ def run(bench, work, jumps, case, family):
     (work / f"{case.name}.log").write_text(output)
     own = output.split("V0 from the last window entry")[0]
 
-    times = {int(line): (int(cycles), int(held))
-             for line, cycles, held in re.findall(r"lane line, lane 0: line (\d+), (\d+) cycles, held (\d+)", own)}
+    traces = re.findall(r"lane line, lane 0: line (\d+), (\d+) cycles, held (\d+)(?:, fill priority (\d+))?", own)
+    times = {int(line): (int(cycles), int(held)) for line, cycles, held, _ in traces}
+    priority = sum(int(cycles or 0) for _, _, _, cycles in traces)
     stats = next(iter(case.outcome.results.values())).stats
 
     # Worst copy of each kind of line, by its margin to the bound
@@ -97,19 +103,38 @@ def run(bench, work, jumps, case, family):
 
     closest = re.search(r"closest plane 0 line \d+: (\d+) cycles after the header of line \d+, bound \d+, limit (\d+)", own)
     late = [line for line in own.splitlines() if "BENCH FAIL" in line and "cycles after the header" in line]
+
+    # Header spacing against changes plus 16 wherever the port could send the
+    # line before in that time, and against the output time where it could
+    # not. Lines with passes or makeup codes, which take more tokens than
+    # changes plus the code that ends the line, are left to the line bound.
+    headers = {int(line): int(cycle)
+               for line, cycle in re.findall(r"merger header: plane 0 band 0 line (\d+) lane 0 at cycle (\d+)", own)}
+    judged = [line for line in range(1, len(stats)) if stats[line].tokens <= len(stats[line].changes) + 1]
+    spacing = []
+    for line in judged:
+        if line in headers and line - 1 in headers:
+            gap = headers[line] - headers[line - 1]
+            due = len(stats[line].changes) + 16
+            if due < PORT_CYCLES:
+                due = OUTPUT_TIME
+            spacing.append((gap - due, gap, due, line))
+    header_over = max(spacing) if spacing else None
+    header_late = [item for item in spacing if item[0] > 0]
     other = [line for line in output.splitlines()
              if ("BENCH FAIL" in line or "%Error" in line) and "cycles after the header" not in line
              and not re.match(r"BENCH FAIL \w+: \d+ errors", line)]
     if family == "spread":
         rows = [worst(1, 4), worst(2, 4), worst(3, 4)]
         dense_word = (DENSE_START + 2 * (DENSE_CHANGES - 1)) // 32
-        spacing = (LAST_WORD - dense_word) / jumps
+        words_a_jump = (LAST_WORD - dense_word) / jumps
     else:
         rows = [worst(0, 3), worst(1, 3), worst(2, 3)]
-        spacing = 2.0
+        words_a_jump = 2.0
     passed = (result.returncode == 0 and len(times) == 11 and closest is not None and not late and not other
-              and all(row is not None and row[4] for row in rows))
-    return jumps, spacing, rows, closest, late, other, passed
+              and all(row is not None and row[4] for row in rows) and len(headers) == len(stats)
+              and judged and len(spacing) == len(judged) and not header_late)
+    return jumps, words_a_jump, rows, closest, header_over, header_late, priority, other, passed
 
 
 def main():
@@ -145,15 +170,18 @@ def main():
     # Per line: cycles between line events, tokens + 16, extra reads, cycles held
     kinds = (("horizontal jumps", "V0 jumps", "dense line") if arguments.family == "spread"
              else ("line A after A", "line B", "line A after B"))
-    print(f" k  words a jump  {kinds[0]:17s}  {kinds[1]:17s}  {kinds[2]:18s}  header  limit  late  result")
+    print(f" k  words a jump  {kinds[0]:17s}  {kinds[1]:17s}  {kinds[2]:18s}  header  limit  "
+          f"spacing  due  over  late  priority  result")
     first_fail = None
-    for jumps, spacing, rows, closest, late, other, passed in results:
+    for jumps, words_a_jump, rows, closest, header_over, header_late, priority, other, passed in results:
         if not passed and first_fail is None:
             first_fail = jumps
         cells = ["{:>4} {:>4} {} {:>2}".format(*row[:4]) if row else "   -" for row in rows]
         header, limit = (closest.group(1), closest.group(2)) if closest else ("-", "-")
-        print(f"{jumps:2d}  {spacing:11.1f}  {cells[0]:17s}  {cells[1]:17s}  {cells[2]:18s}  {header:>6}  {limit:>5}  "
-              f"{len(late):4d}  {'pass' if passed else 'FAIL'}")
+        over, gap, due, _ = header_over if header_over else ("-", "-", "-", None)
+        print(f"{jumps:2d}  {words_a_jump:11.1f}  {cells[0]:17s}  {cells[1]:17s}  {cells[2]:18s}  {header:>6}  "
+              f"{limit:>5}  {gap:>7}  {due:>3}  {over:>4}  {len(header_late):4d}  {priority:8d}  "
+              f"{'pass' if passed else 'FAIL'}")
         for line in other[:3]:
             print(f"    {line}")
     print(f"first failing k: {first_fail if first_fail is not None else 'none'}")

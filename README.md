@@ -39,11 +39,11 @@ completed, and release 1.2 has not been signed off. Two line timing targets
 of the requirements are missed, and both stand in `signoff/pending`. Lines
 with passes, or with long runs or VR3 chains over a dense reference line,
 take more than their changes plus 16 cycles, by up to 1,025 cycles on an
-all-white line under a line of 2,048 changes (`line-bound`). On release
-1.2, the first vertical-coded line that ends in 24 jumps of 64 pixels,
-after its own horizontal-coded copy, leaves its header one cycle past the
-bench's limit and 10 cycles past its changes plus 16, because each jump
-needs two writes to the raster SRAM (`make fill-sweep`, `fill-sweep`).
+all-white line under a line of 2,048 changes (`line-bound`). Lines of one
+plane that end in 24 jumps of 64 pixels have 246 changes, and their
+headers are 264 cycles apart, 2 more than changes plus 16. The port needs
+258 cycles for a line's 129 words, and the merger's turnaround between
+lines adds 6 (`make fill-sweep`, `fill-sweep`).
 Release 1.1 meets setup and hold with about 15 ps to spare, and its
 hand-off's Liberty models have no arc from `out_clk`. The releases are
 described in `doc/release.rst`, and each stays buildable from its commit.
@@ -94,7 +94,7 @@ names its run. What the table leaves out has not been run on release 1.2.
 |---|---|---|
 | press throughput, dense halftone, four planes | at least 50,000 lines/s | 51,607 lines/s (runs/mutants-04) |
 | press throughput, plane C at 1 bit per change and M, Y, K at 3 | at least 50,000 lines/s | 54,763 lines/s (runs/mutants-04) |
-| line timing after long jumps | within the bound on every line | lane times within the bound from 1 to 24 spread jumps and 1 to 25 jumps of 64 pixels; one header 1 cycle past its limit after 24 jumps of 64 pixels (`make fill-sweep`, runs/rtl-fill-03, in `signoff/pending`) |
+| line timing after long jumps | within the bound on every line | lane times within the bound from 1 to 24 spread jumps and 1 to 25 jumps of 64 pixels; headers of vertical-coded lines within changes plus 16 after 1 to 23 jumps of 64 pixels, 5 to 9 cycles to spare, and at the port's 264 cycles after 25; after 24 jumps 264 cycles apart against 262 (`make fill-sweep`, runs/rtl-fill-04, in `signoff/pending`) |
 | code error on zeros that end the data inside a line | rule 1 of the specification's decoding errors | the `errors` run passes with its five new bands, and the release 1.1 RTL fails it (runs/rtl-code-error-01) |
 | mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 26 of 30, 16 of 20 (runs/mutants-04) |
 | coverage | 90% of lines and branches | 98.6% of lines, 97.4% of branches (runs/mutants-04) |
@@ -124,8 +124,9 @@ sign-off command `signoff`, which judges everything that the project builds.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the testbench, coverage and mutants on the RTL, the bench again with the checkers inside the design, the engine flag proof and the mutant proofs, the flow through placement, the floorplan and scan check, `signoff run --early` on the placed design, and the scan shift with a lane clock gate's test enable tied low |
-| `make inside` | every bench run of `design.json` again, built with the checkers that bind inside the design (engine flags, lane clocks, fill queue and clock request), which the sign-off's bench may not use; see `tb/README.rst` |
+| `make ci` | the test command: the testbench, coverage and mutants on the RTL, the bench again with the checkers inside the design, the expander bench, the engine flag proof and the mutant proofs, the flow through placement, the floorplan and scan check, `signoff run --early` on the placed design, and the scan shift with a lane clock gate's test enable tied low |
+| `make inside` | every bench run of `design.json` again, built with the checkers that bind inside the design (engine flags, lane clocks, fill queue, clock request and the merger's raster reads), which the sign-off's bench may not use; see `tb/README.rst` |
+| `make expander-bench` | the raster expander alone, read by a merger model at the earliest cycles that the merger allows, with lines that write a word in every cycle behind each released line |
 | `make engine-proof` | the bounded and inductive proof of the engine's registered readiness flags against their same-cycle formula (SymbiYosys) |
 | `make mutant-proofs` | proofs that two survivors of the sign-off's mutant draw change no output (the dispatcher's `header_last`, the engine's `token_ready`), each with a bad shadow that must fail (SymbiYosys) |
 | `make scan-gate-sim` | the scan shift on the placed netlist, then on a copy with SCE of lane 2's clock gate tied low, where it must fail (mutant 24) |
