@@ -44,3 +44,34 @@ proc clock_domain {inst} {
   }
   return {unknown depth}
 }
+
+# Whether a register's clock comes from the named cell, through buffers and
+# inverters only
+proc clocked_through {inst cell_name} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set cell [$driver getInst]
+    if {[$cell getName] eq $cell_name} {
+      return 1
+    }
+    switch -glob [[$cell getMaster] getName] {
+      sg13g2_buf_* -
+      sg13g2_inv_* { set iterm [$cell findITerm A] }
+      default { return 0 }
+    }
+  }
+  return 0
+}

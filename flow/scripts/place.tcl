@@ -32,9 +32,10 @@ repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 # Scan chains
 # Flops are split into eight regions of equal count by alternate median cuts
 # in x, y and x, and each chain is ordered by nearest neighbour within each
-# clock domain: rx_clk, then core_clk, so a chain changes domain once and
-# gets one lockup latch. Falling-edge flops follow the chain's first
-# core_clk flop. At the head of a chain the scan input, which the tester
+# clock domain: rx_clk, then core_clk, then the output registers, which
+# take core_clk_div2 in the function modes. A lockup latch goes in at each
+# change of domain. Falling-edge flops follow the chain's first core_clk
+# flop. At the head of a chain the scan input, which the tester
 # drives 20 ns into the 40 ns shift cycle, met their falling edge with
 # nothing to spare (signoff-03).
 # Every chain starts on an rx_clk flop. Its scan input is an rx_data pin,
@@ -45,11 +46,19 @@ repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 # rx_clk tree is about 1.4 ns deep, so fewer delay cells are needed, and the
 # path stays inside rx_clk. A region without rx_clk flops takes the one
 # nearest its scan input's pad from the region with the most.
+# The output registers' core_clk_div2 edge comes about 0.7 ns after the
+# core_clk edge of the flop before them, and a direct link missed hold by
+# 0.646 ns in the function modes (droute-09), so they count as a domain of
+# their own and the latch holds the bit for half a period.
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
-  lappend flops [list $inst $x $y [clock_domain $inst]]
+  set domain [clock_domain $inst]
+  if {$domain eq {core_clk rise} && [clocked_through $inst u_core.u_out_clock_mux.u_cell]} {
+    set domain {core_clk_div2 rise}
+  }
+  lappend flops [list $inst $x $y $domain]
 }
 
 proc split_half {items index} {
@@ -175,7 +184,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 
   set ordered {}
   set falling {}
-  foreach domain {{rx_clk rise} {core_clk fall} {core_clk rise}} {
+  foreach domain {{rx_clk rise} {core_clk fall} {core_clk rise} {core_clk_div2 rise}} {
     set members {}
     foreach flop [lindex $regions $chain] {
       if {[lindex $flop 3] eq $domain} {
@@ -208,14 +217,16 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set previous_net $scan_in
   set previous_domain ""
   set previous_inst ""
+  set chain_lockups 0
   foreach flop $ordered {
     lassign $flop inst x y domain
     if {$previous_domain ne "" && [lindex $previous_domain 0] ne [lindex $domain 0]} {
       # Lockup latch: open while the launching clock is low, so the
       # capturing domain sees the bit half a period late.
-      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
-      set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_$chain"]
-      set tie_net [odb::dbNet_create $block "scan_lockup_high_$chain"]
+      set suffix [expr {$chain_lockups == 0 ? $chain : "${chain}_$chain_lockups"}]
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$suffix"]
+      set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_$suffix"]
+      set tie_net [odb::dbNet_create $block "scan_lockup_high_$suffix"]
       [$tie findITerm L_HI] connect $tie_net
       connect_pin $latch RESET_B $tie_net
       connect_pin $latch D $previous_net
@@ -226,8 +237,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
       $tie setLocation $latch_x $latch_y
       $tie setPlacementStatus PLACED
       set previous_net [output_net $latch Q]
-      puts $record "  scan_lockup_$chain lockup [join $previous_domain { }] to [join $domain { }]"
+      puts $record "  scan_lockup_$suffix lockup [join $previous_domain { }] to [join $domain { }]"
       incr lockups
+      incr chain_lockups
     }
     connect_pin $inst SCD $previous_net
     puts $record "  [$inst getName] [join $domain { }]"
