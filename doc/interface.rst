@@ -146,10 +146,13 @@ Link rules
    open band whose plane is furthest behind in raster lines, and ties go round
    robin by plane, starting after the plane of the previous burst. A plane's
    lines count the lines of its earlier bands and those lines of its open band
-   whose last bit has been sent. A plane with no open band competes with its
-   next band while fewer than ``LANES`` bands are open, and counts at least as
-   many lines as the least advanced of the other planes that still have bands
-   to send. When its band opens, its count is raised to that number.
+   whose last bit has been sent. With fewer than 4 lanes the line being sent
+   also counts, as the share of its bits sent so far (a first line of 12,288
+   bits counts 0.5 once 6,144 of its bits have been sent). A plane
+   with no open band competes with its next band while fewer than ``LANES``
+   bands are open, and counts at least as many lines as the least advanced of
+   the other planes that still have bands to send. When its band opens, its
+   count is raised to that number.
 3. After ``rx_stall`` rises the sender stops within 8 rx_clk cycles. It may
    resume in the cycle after ``rx_stall`` falls, in the middle of a burst.
 4. After any reset the sender has no open band, and the first word that the chip

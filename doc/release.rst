@@ -22,6 +22,10 @@ a code error inside a line (RTL)        (runs/rtl-code-error-01)
 link rule 2 raises the count of a       with three lanes the plane that waited for a lane took every burst
 plane that waited for a lane            once its band opened, and the press ran at about 29,000 lines/s.
 (interface)                             The chip does not check the rule (runs/link-rule-01)
+link rule 2 counts the share of the     with three lanes a band's first line took its bursts in a run and
+line being sent when there are fewer    held the FIFO while the other lanes ran dry (39,686 lines/s with
+than 4 lanes (interface)                plane C at 1 bit per change, now 42,242). The chip does not check
+                                        the rule (runs/link-rule-02)
 sparse bands in the ``errors`` case     a new mutant of the fill queue's last flag survived the bench
 (verification)                          (runs/mutants-04)
 ======================================  ==================================================================

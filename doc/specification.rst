@@ -93,10 +93,11 @@ size check ceiling     93,000
 =====================  ==========
 
 ``LANES`` is a parameter of the core, set to 4. The architecture accepts 3 or 4.
-Four lanes give one lane per plane and 13 SRAMs. With three lanes the press
-runs at about 43,000 lines/s on dense halftone (43,313 to 43,777) and at 41,369
-to 42,937 lines/s with plane C at 1 bit per change (runs/link-rule-01, see Link
-and dispatcher).
+Four lanes give one lane per plane and 13 SRAMs. Three lanes miss the 43,000
+lines/s that the requirements give for them. On lines of 2,048 changes the
+slowest plane runs at 42,242 to 42,345 lines/s with plane C at 1 bit per change
+and at 42,339 to 42,472 lines/s with all planes at 3 bits per change
+(runs/link-rule-02, see Link and dispatcher).
 
 Link and dispatcher
 -------------------
@@ -151,17 +152,41 @@ still hold the tail of its previous band. With four lanes every plane reopens
 at once, and the raised count leaves the burst order of the workloads below
 unchanged.
 
+With three lanes a band also opens behind the tail of another plane's band,
+and its first line, coded against white, takes about 6 bits per change, six
+bursts on a line of 2,048 changes. In whole lines its count would not move
+until that line was sent, so it would take most of them in one run. Its
+queue fills while the lane is still decoding the tail, the FIFO head waits for
+room and the other two lanes run dry. The tail is longest behind a plane at
+1 bit per change, whose 128 words hold two lines, about 4,100 cycles of
+decoding. With fewer than 4 lanes the sender therefore also counts the share of
+the line being sent, and the new band's bursts alternate with the others'. With
+four lanes the bands open together, and whole lines stagger their first lines,
+which the link could not carry all at once, so the count stays in whole lines.
+
 ==================================================  =============  ==============
-sustained workload (runs/link-rule-01)              three lanes    four lanes
+sustained workload, lines of 2,048 changes          three lanes    four lanes
 ==================================================  =============  ==============
-dense halftone, bands of 8 lines                    43,313         55,253
-dense halftone, bands of 24 lines                   43,777         57,257
-plane C at 1 bit per change, bands of 8 lines       41,369         55,155
-plane C at 1 bit per change, bands of 24 lines      42,937         56,938
+all planes at 3 bits per change, 12 bands of 8      42,472         54,868
+plane C at 1 bit per change, 12 bands of 8          42,242         54,865
+all planes at 3 bits per change, 3 bands of 24      42,339         56,802
+plane C at 1 bit per change, 3 bands of 24          42,345         56,798
 ==================================================  =============  ==============
 
-The figures are press lines/s measured by the testbench on the RTL with the
-output never stalled.
+Each row holds press lines/s of the slowest plane, counted from its fourth line
+header to its last, measured by the testbench on the RTL with the output never
+stalled (``tests/throughput/lane_rate.py``, runs/link-rule-02). Every line of
+these workloads changes at every pixel, or at every pixel but the first. A
+band's first line is coded in horizontal mode at 6 bits per change, and the
+others in VL1 and VR1 at 3 bits per change, or in V0 at 1 bit per change in
+plane C. A line takes 2,054 cycles, so three lanes that never idled would give
+43,087 lines/s. About half of the shortfall is lost at band starts. A first
+line needs twice the bits of the others, and while the link carries it and
+feeds the other two lanes, the lane that opened the band waits up to about 720
+cycles. Four lanes wait about 810 cycles at each band start for the same
+reason. The other half comes at the start and the end of the stream, where
+fewer than three bands are decoding, and the slowest plane's count takes them
+in.
 
 ``rx_stall`` rises when the FIFO holds 10 words or more, as seen from rx_clk.
 The sender stops within 8 rx_clk cycles, so at most 8 more link words (4 FIFO

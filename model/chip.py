@@ -51,6 +51,15 @@ class Band:
         """Lines whose last bit lies in the first payload_bytes of the band stream."""
         return sum(1 for end in self.line_ends if 4 + (end + 7) // 8 <= payload_bytes)
 
+    def line_progress(self, payload_bytes):
+        """Lines sent, plus the share of the line being sent whose bits have been sent."""
+        done = self.lines_sent(payload_bytes)
+        if done == len(self.line_ends):
+            return done
+        start = self.line_ends[done - 1] if done else 0
+        sent = 8 * (payload_bytes - 4) - start
+        return done + max(0, sent) / (self.line_ends[done] - start)
+
 
 def make_band(plane, number, writer, length_header=None, extra_bytes=b"", note=""):
     mmr = writer.to_bytes() + extra_bytes
@@ -104,10 +113,12 @@ def schedule(planes, lanes=LANES, split=None):
     A plane competes with its open band, or with its next band when it has
     none open and fewer than `lanes` bands are open. The burst goes to the
     plane with the fewest lines sent (lines of earlier bands plus lines of the
-    current band whose last bit has been sent). A plane without an open band
-    counts at least the lines of the least advanced other plane that still
-    has bands, and keeps that count when its band opens. Ties go round robin
-    by plane, starting after the plane of the previous burst.
+    current band whose last bit has been sent). With fewer lanes than planes
+    the line in progress counts too, as the share of its bits sent. A plane
+    without an open band counts at least the lines of the least advanced
+    other plane that still has bands, and keeps that count when its band
+    opens. Ties go round robin by plane, starting after the plane of the
+    previous burst.
     """
     queues = {plane: list(bands) for plane, bands in planes.items()}
     pending = {}
@@ -125,10 +136,18 @@ def schedule(planes, lanes=LANES, split=None):
         if not candidates:
             raise RuntimeError("no band may send")
 
+        # With a lane per plane, bands open together and whole lines stagger
+        # their first lines, which the link cannot carry all at once. With
+        # fewer lanes a band opens behind another band's tail, and a whole
+        # first line sent in one run would hold the FIFO while the other
+        # lanes run dry.
         def lines(plane):
-            if plane in open_bands:
-                return sent_lines[plane] + pending[plane][0].band.lines_sent(sent_bytes[plane])
-            return sent_lines[plane]
+            if plane not in open_bands:
+                return sent_lines[plane]
+            band = pending[plane][0].band
+            if lanes < PLANES:
+                return sent_lines[plane] + band.line_progress(sent_bytes[plane])
+            return sent_lines[plane] + band.lines_sent(sent_bytes[plane])
 
         # A plane that waited for a lane is not a band behind
         def progress(plane):

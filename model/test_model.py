@@ -320,6 +320,32 @@ class ChipModel(unittest.TestCase):
                 open_bands.discard(plane)
         self.assertLessEqual(longest, 2)
 
+    def test_first_line_shares_turns(self):
+        # A band's first line is coded against white, at about 6 bits per
+        # change, so it takes six bursts. With three lanes it must share the
+        # link with the open bands and not take those bursts in one run.
+        dense = [tuple(range(WIDTH)), tuple(range(1, WIDTH))]
+        planes = {}
+        for plane in range(chip.PLANES):
+            for number in range(3):
+                lines = [dense[(plane + index) % 2] for index in range(8)]
+                if plane == 0:
+                    lines = [dense[0]] * 8
+                planes.setdefault(plane, []).append(gen_cases.good_band(plane, number, lines))
+
+        open_bands = set()
+        previous = None
+        streak = longest = 0
+        for burst in chip.schedule(planes, lanes=3):
+            plane = burst.band.plane
+            open_bands.add(plane)
+            streak = streak + 1 if plane == previous and len(open_bands) > 1 else 1
+            longest = max(longest, streak)
+            previous = plane
+            if burst.last:
+                open_bands.discard(plane)
+        self.assertLessEqual(longest, 2)
+
     def test_header_checks(self):
         good = 0xA << 28 | 1 << 26 | 1 << 25 | 1 << 24 | 5 << 16 | 8
         self.assertEqual(chip.check_header(good, {}, 4), 0)

@@ -71,6 +71,7 @@ signoff-09,closing make signoff from a clean clone of f2e92a0 (SIGNOFF FAIL: 27 
 signoff-10,closing make signoff from a clean clone of bed8bc1 (SIGNOFF PASS: 29 pass; layout of signoff-09 byte for byte; the release run beside it was ended by the out-of-memory killer),0.014,not run,0.015,0,0,3549328
 rtl-fill-03,RTL fill sweep (sixteen fill queue entries; spread 1-24 passes; 64-pixel family 1-25: lane times within bound; header after 24 jumps 272 against 271),not run,not run,not run,not run,not run,not run
 link-rule-01,link rule 2 on the RTL bench (LANES 3: 29305 to 43313 lines/s dense and 29193 to 41369 with C at 1 bit per change; LANES 4 unchanged: 51607 and 54763 in the sign-off bench),not run,not run,not run,not run,not run,not run
+link-rule-02,link rule 2 counts the line being sent with fewer than 4 lanes (LANES 3 on lines of 2048 changes: 39686 to 42242 lines/s with C at 1 bit per change and 42132 to 42472 dense; LANES 4 unchanged),not run,not run,not run,not run,not run,not run
 rtl-code-error-01,RTL bench (errors case: data ending inside a line after six zeros or an EOL is a code error; the old RTL fails it with BAND_ERROR 0x0ff3 for 0x0cbf),not run,not run,not run,not run,not run,not run
 mutants-04,mutant draw on the release 1.2 RTL (26 of 30; control 16 of 20 after the errors case gains sparse bands that catch survivor 95; coverage 98.6%/97.4%),not run,not run,not run,not run,not run,not run
 droute-09,final database of the release 1.2 RTL (e206be0; ECO rejected; sign-off without DRC: SIGNOFF FAIL with 21 passing; setup and hold are sign-off figures),-0.621,not run,-0.646,0,not run,3608882

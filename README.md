@@ -94,6 +94,7 @@ names its run. What the table leaves out has not been run on release 1.2.
 |---|---|---|
 | press throughput, dense halftone, four planes | at least 50,000 lines/s | 51,607 lines/s (runs/mutants-04) |
 | press throughput, plane C at 1 bit per change and M, Y, K at 3 | at least 50,000 lines/s | 54,763 lines/s (runs/mutants-04) |
+| press throughput with three lanes, lines of 2,048 changes | 43,000 lines/s | missed: the slowest plane runs at 42,242 lines/s with plane C at 1 bit per change and 42,339 with all planes at 3 bits per change. Each band's first line, coded against white at 6 bits per change, holds its lane up to 720 cycles while the link also feeds the other two lanes, and fewer than three bands decode at the start and end of the stream (`tests/throughput/lane_rate.py`, runs/link-rule-02) |
 | line timing after long jumps | within the bound on every line | lane times within the bound from 1 to 24 spread jumps and 1 to 25 jumps of 64 pixels; headers of vertical-coded lines within changes plus 16 after 1 to 23 jumps of 64 pixels, 5 to 9 cycles to spare, and at the port's 264 cycles after 25; after 24 jumps 264 cycles apart against 262 (`make fill-sweep`, runs/rtl-fill-04, in `signoff/pending`) |
 | code error on zeros that end the data inside a line | rule 1 of the specification's decoding errors | the `errors` run passes with its five new bands, and the release 1.1 RTL fails it (runs/rtl-code-error-01) |
 | mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 26 of 30, 16 of 20 (runs/mutants-04) |
