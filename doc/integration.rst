@@ -212,9 +212,11 @@ The scan test shifts eight chains through the link pads. Chain n enters on
    constraints.
 
 The chains come from the flow's chain list (``scan_chains.txt`` in the
-hand-off). Every chain starts on an rx_clk flop and passes once into
-core_clk through a lockup latch. ``make scan-sim`` on the final netlist of
-the closing run measured (runs/signoff-10):
+hand-off). Every chain starts on an rx_clk flop and passes into core_clk
+through a lockup latch. From release 1.2 on, a chain that holds output
+registers ends in them and reaches them through a second lockup latch,
+because they take core_clk_div2 in the function modes. ``make scan-sim`` on
+the final netlist of release 1.1's closing run measured (runs/signoff-10):
 
 =====  ============  ==========  =============  ===========  ============
 chain  scan in       flops       lockup latch   falling      shift delay

@@ -102,7 +102,9 @@ write_db $build_dir/cts_tree.odb
 # Each branch head (the ungated buffer and the lane clock gates) gets a
 # chain of buffers ahead of it until its registers' mean arrival meets the
 # latest branch's. A chain is built in rounds, from the delay that its first
-# buffer adds.
+# buffer adds. Eight rounds are allowed: the 40-register clone of lane 3's
+# gate starts 1.6 ns early, and after four it was still 0.34 ns short of the
+# check below (release 1.2's second layout).
 proc branch_registers {inst_name} {
   set block [ord::get_db_block]
   set inst [$block findInst $inst_name]
@@ -155,7 +157,7 @@ foreach branch $branches {
   lassign $branch head head_pin offset
   set iterm [[$block findInst $head] findITerm [get_property $head_pin lib_pin_name]]
   lassign [iterm_center $iterm] x y
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 8} {incr round} {
     set before [pin_arrival $head_pin]
     set gap [expr {$target - ($before + $offset)}]
     if {$gap < 0.04} break
