@@ -1,10 +1,12 @@
 Goldenrod-MMR release 1.2
 =========================
 
-Release 1.2 is in progress. Its RTL is frozen at commit e206be0. Its flow
-and hand-off scripts are those of release 1.1, and its ECO stage judges
-setup inside the core and no longer at the output ports (commit 613278f).
-It has not been signed off.
+Release 1.2 is in progress. Its RTL is frozen at commit d0588a6. Its flow
+is release 1.1's with three changes: the ECO stage judges setup on the
+worst endpoint that is neither a port nor an output register (commits
+613278f and e214659), the scan stitching puts a lockup latch ahead of the
+output registers (commit 68066a4), and the tree stage allows eight rounds
+of branch balance buffers (commit ea7b287). It has not been signed off.
 
 What changes from release 1.1
 -----------------------------
@@ -28,6 +30,16 @@ than 4 lanes (interface)                plane C at 1 bit per change, now 42,242)
                                         the rule (runs/link-rule-02)
 sparse bands in the ``errors`` case     a new mutant of the fill queue's last flag survived the bench
 (verification)                          (runs/mutants-04)
+a line's descriptor leaves before its   a line that ended in 15 to 24 jumps of 64 pixels left its header
+fill words, and the fills take the      1 to 10 cycles past its changes plus 16, because each jump needs
+raster port when the merger's reads     two port writes and the descriptor waited for the last fill word
+come near them (RTL)                    (runs/rtl-fill-04)
+a lockup latch ahead of the output      the chain link from the divider's register into ``out_valid``'s
+registers' scan inputs (flow)           scan input missed hold by 0.646 ns in the function modes
+                                        (runs/droute-09)
+the ECO stage leaves the output         the two-corner session read their recovery at -0.748 ns where
+registers out of its setup judgement    the sign-off gives +1.34 ns, and the stage rejected a repair that
+(flow)                                  closed setup at sign-off (runs/eco-09)
 ======================================  ==================================================================
 
 Runs so far
@@ -37,13 +49,22 @@ Runs so far
 run                                    result
 =====================================  ==========================================================
 bench, coverage and mutants            17 of 17 runs, 98.6% of lines and 97.4% of branches,
-on the RTL                             26 of 30 and 16 of 20 mutants (runs/mutants-04)
-fill sweep and code error case         runs/rtl-fill-03 and runs/rtl-code-error-01
-first layout, synthesis to GDS         0 overflow, 0 router violations, ECO rejected, 3 h 30
-                                       min (runs/droute-09)
+on the RTL                             26 of 30 and 16 of 20 mutants (runs/rtl-fill-04,
+                                       runs/link-rule-02)
+fill sweep, expander bench, code       runs/rtl-fill-04 and runs/rtl-code-error-01
+error case
+three lanes on lines of 2,048          42,242 lines/s at worst (runs/link-rule-02)
+changes
+first layout (RTL of e206be0),         0 overflow, 0 router violations, ECO rejected
+synthesis to GDS                       (runs/droute-09)
 sign-off without DRC on it             SIGNOFF FAIL: 21 checks pass, slack, clocks, electrical
                                        and crossings fail (runs/droute-09)
-CI (``.ci/run``, clean clone)          exit 0 in 34 min on eight cores (commit a882b04)
+its ECO again, judged without the      accepted; setup +0.066 ns, clocks and electrical pass,
+output registers                       one scan-input hold miss (runs/eco-09)
+layout of the frozen RTL               global route 0 overflow, core setup -1.154 ns in the
+                                       flow's view; detailed route and ECO not finished
+                                       (runs/droute-10)
+CI (``.ci/run``, clean clone)          exit 0 in 37 min on four cores (commit 2699d9a)
 =====================================  ==========================================================
 
 Open items
@@ -52,19 +73,17 @@ Open items
 =====================================  ==========================================================
 item                                   state
 =====================================  ==========================================================
-layout closure                         setup -0.621 ns (lane 3's engine, three weak drivers),
-                                       hold -0.646 ns on ``u_out.out_valid``'s scan input, clock
-                                       pin slew 466.7 ps on 14 pins, 3 pins over slew
-                                       (runs/droute-09)
+layout closure                         the layout of the frozen RTL has not reached its final
+                                       database (runs/droute-10)
 sign-off                               no closing ``make signoff``, no DRC and no release run
-line timing after long jumps           the first vertical-coded line that ends in 24 jumps of 64
-                                       pixels, after its horizontal-coded copy, leaves its header
-                                       272 cycles after the one before, one over the bench's limit
-                                       of 271, because each jump needs two port cycles
-                                       (``make fill-sweep``, in ``signoff/pending``)
+line timing after long jumps           lines that end in 24 jumps of 64 pixels leave their
+                                       headers 264 cycles apart, 2 over changes plus 16, set by
+                                       the port and the merger's turnaround (``make
+                                       fill-sweep``, in ``signoff/pending``)
 line timing against the requirement    lines with passes, long runs or VR3 chains over a dense
                                        reference line take more than changes plus 16 cycles, by
                                        up to 1,025 (in ``signoff/pending``)
+three lanes                            42,242 lines/s against 43,000 (in ``signoff/pending``)
 =====================================  ==========================================================
 
 Goldenrod-MMR release 1.1

@@ -71,8 +71,10 @@ aside, runs/signoff-03), with the engine's flags computed a cycle ahead
 85,953, with the dispatcher's lane pick in the copy cycle 86,018 (pass E),
 with the expander's eight-entry fill queue, the registered lane clock
 request and the engine's kept register copies 89,215 (release 1.1, commit
-3b73795), and with the sixteen-entry fill queue and the decoder's EOL flag
-91,658 (release 1.2, commit e206be0, runs/droute-09). The flow synthesizes the chip
+3b73795), with the sixteen-entry fill queue and the decoder's EOL flag
+91,658 (commit e206be0, runs/droute-09), and with the descriptor released
+before its fill words 91,980 (release 1.2, commit d0588a6, runs/droute-10).
+The flow synthesizes the chip
 flat with ABC's script for the 8.47 ns period, which duplicates logic on
 the long cones that the units' own runs did not time, and every flop that
 has no reset in the RTL takes a tie cell. The size check allows 1.5 times
@@ -88,7 +90,8 @@ chip, engine flags     86,609
 chip, expander staged  85,953
 chip, lane pick        86,018
 chip, release 1.1      89,215
-chip, release 1.2      91,658
+chip, EOL flag         91,658
+chip, release 1.2      91,980
 size check ceiling     93,000
 =====================  ==========
 

@@ -22,28 +22,36 @@ the netlist checks. `signoff run --release` has not yet completed on
 release 1.1. Its run beside the closing sign-off was ended by the kernel
 for lack of memory, and it must run again on its own.
 
-The RTL on main is release 1.2's, frozen at commit e206be0. It mends two
+The RTL on main is release 1.2's, frozen at commit d0588a6. It mends three
 faults of release 1.1. The expander's fill queue has sixteen entries, so a
 line that ends in many long jumps no longer holds the engine past its
-bound (runs/rtl-fill-03), and data that ends inside a line after six or
-more zero bits, or on an EOL, is a code error and not an EOFB or length
-error (runs/rtl-code-error-01). Its first layout (runs/droute-09) routed
-clean, but the sign-off without DRC fails on it: setup misses by 0.621 ns
-in lane 3's engine, hold by 0.646 ns on one scan input, and clock and pin
-slew on a few pins, which an ECO must mend before release 1.2's closing
-run. Until release 1.2 is signed off, the target table below gives release
-1.1's figures, and the table after it what has been run on release 1.2.
+bound (runs/rtl-fill-03). A line's descriptor leaves before its fill
+words, with the fills taking the raster port ahead of the next line when
+the merger's reads come near them, so a line that ends in many jumps of 64
+pixels no longer leaves its header late (runs/rtl-fill-04). Data that ends
+inside a line after six or more zero bits, or on an EOL, is a code error
+and not an EOFB or length error (runs/rtl-code-error-01). Link rule 2 also
+changed for three lanes (runs/link-rule-02), which needs no RTL. The first
+layout of the release 1.2 RTL before the descriptor change (runs/droute-09)
+routed clean, and its ECO stage, once it stopped judging the output
+registers, closed setup, clock slew and pin slew at sign-off
+(runs/eco-09). Release 1.2 is laid out again for the frozen RTL, with a
+lockup latch ahead of the output registers' scan inputs. Until release 1.2
+is signed off, the target table below gives release 1.1's figures, and the
+table after it what has been run on release 1.2.
 
 The chip is not signed off in full. Release 1.1's release sign-off has not
-completed, and release 1.2 has not been signed off. Two line timing targets
-of the requirements are missed, and both stand in `signoff/pending`. Lines
-with passes, or with long runs or VR3 chains over a dense reference line,
-take more than their changes plus 16 cycles, by up to 1,025 cycles on an
+completed, and release 1.2 has not been signed off. Three targets of the
+requirements are missed, and they stand in `signoff/pending`. Lines with
+passes, or with long runs or VR3 chains over a dense reference line, take
+more than their changes plus 16 cycles, by up to 1,025 cycles on an
 all-white line under a line of 2,048 changes (`line-bound`). Lines of one
 plane that end in 24 jumps of 64 pixels have 246 changes, and their
 headers are 264 cycles apart, 2 more than changes plus 16. The port needs
 258 cycles for a line's 129 words, and the merger's turnaround between
-lines adds 6 (`make fill-sweep`, `fill-sweep`).
+lines adds 6 (`make fill-sweep`, `fill-sweep`). With three lanes the press
+runs at 42,242 lines/s on lines of 2,048 changes with plane C at 1 bit per
+change, against 43,000 (`three-lanes`).
 Release 1.1 meets setup and hold with about 15 ps to spare, and its
 hand-off's Liberty models have no arc from `out_clk`. The releases are
 described in `doc/release.rst`, and each stays buildable from its commit.
@@ -86,9 +94,12 @@ release 1.0's closing run (runs/signoff-08, commit 8723e66).
 
 ## Release 1.2 so far
 
-These figures are of release 1.2's RTL (commit e206be0) with the bench and
-cases of commit cb5cf39, and of its first layout (runs/droute-09). Each
-names its run. What the table leaves out has not been run on release 1.2.
+The RTL rows are of release 1.2's frozen RTL (commit d0588a6). The layout
+rows are of the first layout (runs/droute-09), which holds the RTL of
+commit e206be0, before the descriptor change, and of its ECO
+(runs/eco-09), unless they name the layout of the frozen RTL
+(runs/droute-10). Each names its run. What the table leaves out has not
+been run on release 1.2.
 
 | target | required | release 1.2 |
 |---|---|---|
@@ -99,18 +110,18 @@ names its run. What the table leaves out has not been run on release 1.2.
 | code error on zeros that end the data inside a line | rule 1 of the specification's decoding errors | the `errors` run passes with its five new bands, and the release 1.1 RTL fails it (runs/rtl-code-error-01) |
 | mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 26 of 30, 16 of 20 (runs/mutants-04) |
 | coverage | 90% of lines and branches | 98.6% of lines, 97.4% of branches (runs/mutants-04) |
-| cells | size check at most 93,000 logic cells | 91,658 logic cells (runs/droute-09) |
-| setup and hold, signed off | met at every corner in every mode | not met on the first layout: setup -0.621 ns at the slow corner on 35 endpoints, hold -0.646 ns on one scan input (runs/droute-09) |
-| global route | no overflow | 0 (runs/droute-09) |
+| cells | size check at most 93,000 logic cells | 91,980 logic cells (runs/droute-10) |
+| setup and hold, signed off | met at every corner in every mode | not met on the first layout: setup -0.621 ns at the slow corner on 35 endpoints, hold -0.646 ns on one scan input (runs/droute-09); after its ECO setup +0.066 ns, and the same hold miss, which the lockup latch ahead of the output registers removes from the chains (runs/eco-09) |
+| global route | no overflow | 0 (runs/droute-10) |
 | detailed route | no violation | 0 violations and 0 antenna nets (runs/droute-09) |
-| slew, capacitance, fanout | within Liberty's and the SDC's limits | not met: 3 pins over their slew limit (runs/droute-09) |
-| clock pin slew at the typical corner | at most 150 ps | not met: 466.7 ps on 14 of 12,180 clock pins (runs/droute-09) |
+| slew, capacitance, fanout | within Liberty's and the SDC's limits | not met on the first layout: 3 pins over their slew limit (runs/droute-09); met after its ECO, 37 of 37 (runs/eco-09) |
+| clock pin slew at the typical corner | at most 150 ps | not met on the first layout: 466.7 ps on 14 of 12,180 clock pins (runs/droute-09); met after its ECO, 47 of 47 clock items (runs/eco-09) |
 | LVS | clean | 29 of 29 on the first layout, in 3,819 s (runs/droute-09) |
 | DRC | clean | not run |
 | gate-level bench on the synthesized and final netlists | every run passes from three random starts and from all ones | 24 of 24 (runs/droute-09) |
 | static IR drop per rail at the peak | at most 1.6% | 0.66% on VDD and 0.53% on VSS (runs/droute-09) |
 | power on the dense-halftone workload | reported | 178.3 mW (runs/droute-09) |
-| scan chains | 8, lengths within 1% | 8 chains of 1,480 to 1,487 flip-flops (0.47%), each shifts its expected delay on the final netlist (runs/droute-09) |
+| scan chains | 8, lengths within 1% | 8 chains of 1,483 to 1,488 flip-flops (0.34%) with 11 lockup latches; each shifts its expected delay on the placed netlist (`make ci`, ci-13 in runs/runs.csv; runs/droute-10) |
 | MBIST through the TAP on the netlist | March C- on 13 SRAMs within 50,000 cycles | 5,195 cycles on the final netlist, every macro passes; a stuck bit is reported at its macro and address (runs/droute-09) |
 | no unknown control output after reset | none | passes on the final netlist (runs/droute-09) |
 | hand-off views | every view from the final database | 27 files from the first layout, whose abstract and pad list checks pass; they are not release views, since that layout is not signed off (runs/droute-09) |
