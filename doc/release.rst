@@ -61,9 +61,11 @@ sign-off without DRC on it             SIGNOFF FAIL: 21 checks pass, slack, cloc
                                        and crossings fail (runs/droute-09)
 its ECO again, judged without the      accepted; setup +0.066 ns, clocks and electrical pass,
 output registers                       one scan-input hold miss (runs/eco-09)
-layout of the frozen RTL               global route 0 overflow, core setup -1.154 ns in the
-                                       flow's view; detailed route and ECO not finished
+layout of the frozen RTL               0 overflow, 0 router violations, ECO accepted
                                        (runs/droute-10)
+sign-off without DRC and LVS on it     slack 81 of 81 (setup +0.001 ns, hold +0.006 ns),
+                                       clocks, electrical, crossings and the other 20
+                                       checks that ran pass (runs/droute-10)
 CI (``.ci/run``, clean clone)          exit 0 in 37 min on four cores (commit 2699d9a)
 =====================================  ==========================================================
 
@@ -73,9 +75,9 @@ Open items
 =====================================  ==========================================================
 item                                   state
 =====================================  ==========================================================
-layout closure                         the layout of the frozen RTL has not reached its final
-                                       database (runs/droute-10)
-sign-off                               no closing ``make signoff``, no DRC and no release run
+sign-off                               no DRC or LVS on the layout of the frozen RTL, no netlist
+                                       checks on its final netlist, no closing ``make signoff``
+                                       and no release run (runs/droute-10)
 line timing after long jumps           lines that end in 24 jumps of 64 pixels leave their
                                        headers 264 cycles apart, 2 over changes plus 16, set by
                                        the port and the merger's turnaround (``make

@@ -25,6 +25,11 @@ placement, resize          19:47        scan: 8 chains of 1,483 to 1,488 flops
 tree, shift hold           20:24        second start at 20:10
 global route               22:37        2 h 12 min: repair_design to 4,637 s,
                                         setup to 5,300 s, hold to 7,694 s
+detailed route             22:59        0 violations, 0 antenna nets
+ECO stage                  23:19        accepted: 195 cells, 394 nets routed
+                                        with 0 violations, 19 minutes
+final database, GDS        23:25
+sign-off without DRC, LVS  00:05        two ``--only`` runs side by side
 =========================  ===========  =========================================
 
 Figures
@@ -47,16 +52,76 @@ repair at global route                     1,208 buffers on 737 nets (701 long
 setup inside the core, flow's view         -1.154 ns at global route (lane 0's
                                            decoder, stage_status)
 hold, fast, flow's view                    +0.035 ns at global route
+setup inside the core, flow's view         -0.792 ns after detailed route (lane 3's
+                                           clock gate enable), +0.001 ns after the
+                                           ECO stage
 =========================================  ==============================================
 
 Compared with droute-09, repair_design at global route buffered 701 long
 wires against 540 and took 77 minutes against 51, and the core's worst
 setup slack at global route is 0.40 ns worse (-1.154 against -0.757 ns).
 
+The ECO stage buffered 40 weak drivers on setup misses and sized the rest::
+
+  eco before: setup WNS (slow) inside the core -0.792 ns
+  eco repaired (extraction, changed nets on global routes): setup WNS (slow) inside the core 0.054 ns
+  eco after: setup WNS (slow) inside the core 0.001 ns
+  eco after: setup WNS (slow) -1.304 ns, TNS -13.746 ns; hold WNS (fast) 0.006 ns, TNS 0.000 ns
+  eco: antenna nets 0
+
+The whole-chip figure of -1.304 ns is the output ports' in the two-corner
+session, which the sign-off reads as met (runs/ports-01).
+
+Sign-off without DRC and LVS
+----------------------------
+
+From the worktree of ea7b287, on this build, in two runs side by side::
+
+  signoff run signoff/goldenrod.toml -j 8 --only lock,design,parasitics,slack,clocks,electrical,crossings --out build/signoff/timing
+  PASS  crossings    17 of 17
+  PASS  electrical   37 of 37
+  PASS  parasitics   3 of 3
+  PASS  slack        81 of 81
+  PASS  clocks       47 of 47
+  figures: period_ns=8.47 setup_slack_ns=0.000897 hold_slack_ns=0.006085
+
+  signoff run signoff/goldenrod.toml -j 7 --only lock,design,bench,gatesim,size,equiv,rtl,structure,frozen,placement,macros,grid,routing,antenna,power,ir,corners,sdc,constrained,exceptions,rebuilt,levels,goals,faults --out build/signoff/rest
+  PASS  lock 2/2, design 14/14, placement 3/3, size 2/2, structure 7/7,
+        bench 17/17, equiv 6/6, antenna 1/1, grid 11/11, macros 15/15,
+        power 5/5, corners 18/18, gatesim 24/24, ir 2/2, exceptions 3/3,
+        constrained 33/33, sdc 44/44, routing 5/5, rtl 6/6, goals 4/4
+  N/A   frozen, rebuilt, levels, faults
+  figures: ... power_mw=179.54 ...
+
+Every check that ran passes. The drop is 0.68% on VDD (8.19 mV) and 0.54%
+on VSS (6.46 mV), and the dense-halftone workload takes 179.5 mW (178.3 mW
+on droute-09). Coverage and mutants were not in these runs; they are the
+RTL's (runs/rtl-fill-04).
+
+=========================  ==========================  ============================
+sign-off figure            droute-09 (RTL of e206be0)  droute-10 (frozen RTL)
+=========================  ==========================  ============================
+setup, slow corner         -0.621 ns                   +0.001 ns (``u_merge``
+                                                       send_number[9], func, mbist
+                                                       and tap)
+setup, typical / fast      +2.017 / +2.635 ns          +1.976 / +2.608 ns
+hold, worst corner         -0.646 ns (scan input of    +0.006 ns (fast, boundary
+                           ``u_out.out_valid``)        register cells[44])
+hold, slow / typical       -0.646 / -0.421 ns          +0.131 / +0.093 ns
+clocks                     43 of 47                    47 of 47
+electrical                 25 of 37                    37 of 37
+crossings                  14 of 17                    17 of 17
+=========================  ==========================  ============================
+
+The slow corner's setup margin is under a picosecond. It passes, and a
+later change to this database has no room.
+
 What is open
 ------------
 
-Detailed routing started at 22:37 and was still running when this record
-was written. The ECO stage, the final database, the GDS and every sign-off
-check on this layout have not been run. The layout picture in the README is
-still release 1.1's.
+DRC and LVS were not run on this layout, nor the netlist checks (xprop,
+MBIST and scan shift on the final netlist), ``check-routed``, the hand-off,
+the MBIST drop variant and ``signoff run --release``. This is not a
+closing run. The picture runs/droute-10.png is this build's final database
+with its wires (``flow/scripts/picture.tcl``, ``FLOW_PICTURE_WIRES=1``,
+3.8 um a pixel).

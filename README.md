@@ -31,14 +31,15 @@ the merger's reads come near them, so a line that ends in many jumps of 64
 pixels no longer leaves its header late (runs/rtl-fill-04). Data that ends
 inside a line after six or more zero bits, or on an EOL, is a code error
 and not an EOFB or length error (runs/rtl-code-error-01). Link rule 2 also
-changed for three lanes (runs/link-rule-02), which needs no RTL. The first
-layout of the release 1.2 RTL before the descriptor change (runs/droute-09)
-routed clean, and its ECO stage, once it stopped judging the output
-registers, closed setup, clock slew and pin slew at sign-off
-(runs/eco-09). Release 1.2 is laid out again for the frozen RTL, with a
-lockup latch ahead of the output registers' scan inputs. Until release 1.2
-is signed off, the target table below gives release 1.1's figures, and the
-table after it what has been run on release 1.2.
+changed for three lanes (runs/link-rule-02), which needs no RTL. The
+layout of the frozen RTL (runs/droute-10), with a lockup latch ahead of
+the output registers' scan inputs and an ECO stage that no longer judges
+the output registers (runs/eco-09), routed clean, and the sign-off run
+without DRC and LVS passes on it, with setup met by under a picosecond at
+the slow corner. DRC, LVS, the netlist checks on its final netlist, the
+closing `make signoff` and the release run have not been run on it. Until
+release 1.2 is signed off, the target table below gives release 1.1's
+figures, and the table after it what has been run on release 1.2.
 
 The chip is not signed off in full. Release 1.1's release sign-off has not
 completed, and release 1.2 has not been signed off. Three targets of the
@@ -95,11 +96,10 @@ release 1.0's closing run (runs/signoff-08, commit 8723e66).
 ## Release 1.2 so far
 
 The RTL rows are of release 1.2's frozen RTL (commit d0588a6). The layout
-rows are of the first layout (runs/droute-09), which holds the RTL of
-commit e206be0, before the descriptor change, and of its ECO
-(runs/eco-09), unless they name the layout of the frozen RTL
-(runs/droute-10). Each names its run. What the table leaves out has not
-been run on release 1.2.
+rows name either the layout of the frozen RTL (runs/droute-10), on which
+the sign-off ran without DRC and LVS, or the first layout (runs/droute-09),
+which holds the RTL of commit e206be0, before the descriptor change. Each
+names its run. What the table leaves out has not been run on release 1.2.
 
 | target | required | release 1.2 |
 |---|---|---|
@@ -111,16 +111,16 @@ been run on release 1.2.
 | mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 26 of 30, 16 of 20 (runs/mutants-04) |
 | coverage | 90% of lines and branches | 98.6% of lines, 97.4% of branches (runs/mutants-04) |
 | cells | size check at most 93,000 logic cells | 91,980 logic cells (runs/droute-10) |
-| setup and hold, signed off | met at every corner in every mode | not met on the first layout: setup -0.621 ns at the slow corner on 35 endpoints, hold -0.646 ns on one scan input (runs/droute-09); after its ECO setup +0.066 ns, and the same hold miss, which the lockup latch ahead of the output registers removes from the chains (runs/eco-09) |
+| setup and hold, signed off | met at every corner in every mode | met on the layout of the frozen RTL in the sign-off's timing check, 81 of 81 items: setup +0.001 ns at the slow corner, hold +0.006 ns at the fast corner (runs/droute-10; not a closing run) |
 | global route | no overflow | 0 (runs/droute-10) |
-| detailed route | no violation | 0 violations and 0 antenna nets (runs/droute-09) |
-| slew, capacitance, fanout | within Liberty's and the SDC's limits | not met on the first layout: 3 pins over their slew limit (runs/droute-09); met after its ECO, 37 of 37 (runs/eco-09) |
-| clock pin slew at the typical corner | at most 150 ps | not met on the first layout: 466.7 ps on 14 of 12,180 clock pins (runs/droute-09); met after its ECO, 47 of 47 clock items (runs/eco-09) |
-| LVS | clean | 29 of 29 on the first layout, in 3,819 s (runs/droute-09) |
+| detailed route | no violation | 0 violations and 0 antenna nets, and 0 again after the ECO stage (runs/droute-10) |
+| slew, capacitance, fanout | within Liberty's and the SDC's limits | 37 of 37 (runs/droute-10) |
+| clock pin slew at the typical corner | at most 150 ps | the clocks check passes, 47 of 47 (runs/droute-10) |
+| LVS | clean | not run on the layout of the frozen RTL; 29 of 29 on the first layout, in 3,819 s (runs/droute-09) |
 | DRC | clean | not run |
-| gate-level bench on the synthesized and final netlists | every run passes from three random starts and from all ones | 24 of 24 (runs/droute-09) |
-| static IR drop per rail at the peak | at most 1.6% | 0.66% on VDD and 0.53% on VSS (runs/droute-09) |
-| power on the dense-halftone workload | reported | 178.3 mW (runs/droute-09) |
+| gate-level bench on the synthesized and final netlists | every run passes from three random starts and from all ones | 24 of 24 (runs/droute-10) |
+| static IR drop per rail at the peak | at most 1.6% | 0.68% on VDD and 0.54% on VSS (runs/droute-10) |
+| power on the dense-halftone workload | reported | 179.5 mW (runs/droute-10) |
 | scan chains | 8, lengths within 1% | 8 chains of 1,483 to 1,488 flip-flops (0.34%) with 11 lockup latches; each shifts its expected delay on the placed netlist (`make ci`, ci-13 in runs/runs.csv; runs/droute-10) |
 | MBIST through the TAP on the netlist | March C- on 13 SRAMs within 50,000 cycles | 5,195 cycles on the final netlist, every macro passes; a stuck bit is reported at its macro and address (runs/droute-09) |
 | no unknown control output after reset | none | passes on the final netlist (runs/droute-09) |
