@@ -26,7 +26,8 @@ plane that waited for a lane            once its band opened, and the press ran 
 (interface)                             The chip does not check the rule (runs/link-rule-01)
 link rule 2 counts the share of the     with three lanes a band's first line took its bursts in a run and
 line being sent when there are fewer    held the FIFO while the other lanes ran dry (39,686 lines/s with
-than 4 lanes (interface)                plane C at 1 bit per change, now 42,242). The chip does not check
+than 4 lanes (interface)                plane C at 1 bit per change, now 42,242, with C and Y starting
+                                        their bands on the 2,048-change line). The chip does not check
                                         the rule (runs/link-rule-02)
 sparse bands in the ``errors`` case     a new mutant of the fill queue's last flag survived the bench
 (verification)                          (runs/mutants-04)
@@ -53,8 +54,8 @@ on the RTL                             26 of 30 and 16 of 20 mutants (runs/rtl-f
                                        runs/link-rule-02)
 fill sweep, expander bench, code       runs/rtl-fill-04 and runs/rtl-code-error-01
 error case
-three lanes on lines of 2,048          42,242 lines/s at worst (runs/link-rule-02)
-changes
+three lanes on lines of 2,048          37,722 lines/s at worst over every alignment of the planes'
+changes                                lines (runs/link-rule-03)
 first layout (RTL of e206be0),         0 overflow, 0 router violations, ECO rejected
 synthesis to GDS                       (runs/droute-09)
 sign-off without DRC on it             SIGNOFF FAIL: 21 checks pass, slack, clocks, electrical
@@ -85,7 +86,8 @@ line timing after long jumps           lines that end in 24 jumps of 64 pixels l
 line timing against the requirement    lines with passes, long runs or VR3 chains over a dense
                                        reference line take more than changes plus 16 cycles, by
                                        up to 1,025 (in ``signoff/pending``)
-three lanes                            42,242 lines/s against 43,000 (in ``signoff/pending``)
+three lanes                            37,722 lines/s at worst against 43,000 (in
+                                       ``signoff/pending``)
 =====================================  ==========================================================
 
 Goldenrod-MMR release 1.1

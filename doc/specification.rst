@@ -97,10 +97,10 @@ size check ceiling     93,000
 
 ``LANES`` is a parameter of the core, set to 4. The architecture accepts 3 or 4.
 Four lanes give one lane per plane and 13 SRAMs. Three lanes miss the 43,000
-lines/s that the requirements give for them. On lines of 2,048 changes the
-slowest plane runs at 42,242 to 42,345 lines/s with plane C at 1 bit per change
-and at 42,339 to 42,472 lines/s with all planes at 3 bits per change
-(runs/link-rule-02, see Link and dispatcher).
+lines/s that the requirements give for them. On lines of 2,048 changes, over
+every alignment of the planes' lines, the slowest plane runs at 37,722 lines/s
+at worst with all planes at 3 bits per change, and at 42,242 lines/s at worst
+with plane C at 1 bit per change (runs/link-rule-03, see Link and dispatcher).
 
 Link and dispatcher
 -------------------
@@ -167,29 +167,45 @@ the line being sent, and the new band's bursts alternate with the others'. With
 four lanes the bands open together, and whole lines stagger their first lines,
 which the link could not carry all at once, so the count stays in whole lines.
 
-==================================================  =============  ==============
-sustained workload, lines of 2,048 changes          three lanes    four lanes
-==================================================  =============  ==============
-all planes at 3 bits per change, 12 bands of 8      42,472         54,868
-plane C at 1 bit per change, 12 bands of 8          42,242         54,865
-all planes at 3 bits per change, 3 bands of 24      42,339         56,802
-plane C at 1 bit per change, 3 bands of 24          42,345         56,798
-==================================================  =============  ==============
+==================================================  =====================  ==========
+sustained workload, lines of 2,048 changes          three lanes            four lanes
+==================================================  =====================  ==========
+all planes at 3 bits per change, 12 bands of 8      39,999 (CK, K)         54,862
+plane C at 1 bit per change, 12 bands of 8          42,242 (CY)            54,864
+all planes at 3 bits per change, 6 bands of 16      37,722 (CK)            56,248
+plane C at 1 bit per change, 6 bands of 16          42,422 (CYK)           56,248
+all planes at 3 bits per change, 3 bands of 24      42,339 (CY)            56,801
+plane C at 1 bit per change, 3 bands of 24          42,329 (CYK)           56,798
+==================================================  =====================  ==========
 
 Each row holds press lines/s of the slowest plane, counted from its fourth line
 header to its last, measured by the testbench on the RTL with the output never
-stalled (``tests/throughput/lane_rate.py``, runs/link-rule-02). Every line of
-these workloads changes at every pixel, or at every pixel but the first. A
-band's first line is coded in horizontal mode at 6 bits per change, and the
-others in VL1 and VR1 at 3 bits per change, or in V0 at 1 bit per change in
-plane C. A line takes 2,054 cycles, so three lanes that never idled would give
-43,087 lines/s. About half of the shortfall is lost at band starts. A first
-line needs twice the bits of the others, and while the link carries it and
-feeds the other two lanes, the lane that opened the band waits up to about 720
-cycles. Four lanes wait about 810 cycles at each band start for the same
-reason. The other half comes at the start and the end of the stream, where
-fewer than three bands are decoding, and the slowest plane's count takes them
-in.
+stalled (``tests/throughput/lane_rate.py``, runs/link-rule-03). Line A changes
+at every pixel (2,048 changes) and line B at every pixel but the first (2,047).
+Planes at 3 bits per change alternate A and B, coded in VL1 and VR1, and plane
+C at 1 bit per change repeats A, coded in V0. A band's first line is coded in
+horizontal mode at 6 bits per change. Bands have an even number of lines, so
+each plane starts every band on the same line, and the alignment is the choice
+of the planes that start on A. Each row gives the lowest figure over the
+sixteen alignments, or the eight in which C starts on A, and in brackets the
+planes that start on A where it was measured.
+
+A line takes 2,054 cycles, so three lanes that never idled would give 43,087
+lines/s. In every alignment some of this is lost at band starts. A first line
+needs twice the bits of the others, and while the link carries it and feeds the
+other two lanes, the lane that opened the band waits up to about 720 cycles
+(runs/link-rule-02). More is lost at the start and the end of the stream, where
+fewer than three bands decode. Four planes share three lanes, so one plane, K
+in these runs, opens its first band a band after the others, and in most
+alignments it also ends a band after them, which its count does not take in.
+With all planes at 3 bits per change in the alignments CK and K, and CMK in
+bands of 16, the bands open so that Y falls a band behind and decodes its last band alone after the other planes
+have ended. Y's count runs from the start of the stream, so it takes in that
+band: with all planes at 3 bits per change in 6 bands of 16, Y's last header
+comes 280 us after M's, and Y runs at 37,722 lines/s. In every other alignment
+the slowest plane runs at 42,131 to 42,600 lines/s. Four lanes give one lane
+per plane, and the alignment moves them by at most 6 lines/s. They wait about
+810 cycles at each band start, for the same reason as three.
 
 ``rx_stall`` rises when the FIFO holds 10 words or more, as seen from rx_clk.
 The sender stops within 8 rx_clk cycles, so at most 8 more link words (4 FIFO

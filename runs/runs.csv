@@ -81,3 +81,4 @@ eco-09,ECO stage on droute-09 with the output registers left out of its judgemen
 rtl-fill-04,RTL fill sweep and bench (descriptor before its fills; 64-pixel family headers within changes plus 16 from 1 to 23 jumps and 264 against 262 at 24; bench 17/17; mutants 26 of 30 and 16 of 20; coverage 98.6%/97.4%),not run,not run,not run,not run,not run,not run
 ci-13,make ci from a clean clone of 2699d9a (.ci/run exit 0 in 37 min on four cores; bench 17/17; mutants 26/30 and 16/20 with the earlier survivors; expander bench 6/6; scan shift 8 chains of 1483 to 1488 with 11 lockup latches),not run,not run,not run,not run,not run,not run
 droute-10,layout of the frozen release 1.2 RTL (d0588a6; flow ea7b287; ECO accepted; sign-off without DRC and LVS: every check run passes; not a closing run),0.001,not run,0.006,0,0,not run
+link-rule-03,three and four lanes on lines of 2048 changes over every alignment of the planes' lines (LANES 3: slowest plane 37722 at worst dense and 42242 with C at 1 bit per change; LANES 4: 54862 to 56802; 144 runs pass),not run,not run,not run,not run,not run,not run

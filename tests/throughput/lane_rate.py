@@ -34,16 +34,22 @@ LINE_A = tuple(range(WIDTH))
 LINE_B = tuple(range(1, WIDTH))
 
 
-def plane_lines(plane, cyan_v0, count):
+# The alignment gives each plane's first line, A (0) or B (1), in the order
+# C, M, Y, K. Planes alternate A and B from there, so with bands of an even
+# number of lines a plane starts every band on the same line.
+DEFAULT_ALIGNMENT = "0101"
+
+
+def plane_lines(plane, cyan_v0, count, alignment=DEFAULT_ALIGNMENT):
     if plane == 0 and cyan_v0:
         return [LINE_A] * count
-    return [(LINE_A, LINE_B)[(plane + index) % 2] for index in range(count)]
+    return [(LINE_A, LINE_B)[(int(alignment[plane]) + index) % 2] for index in range(count)]
 
 
-def rate_case(name, cyan_v0, lanes, bands, band_lines):
+def rate_case(name, cyan_v0, lanes, bands, band_lines, alignment=DEFAULT_ALIGNMENT):
     made = []
     for plane in range(chip.PLANES):
-        lines = plane_lines(plane, cyan_v0, bands * band_lines)
+        lines = plane_lines(plane, cyan_v0, bands * band_lines, alignment)
         for number in range(bands):
             made.append(gen_cases.good_band(plane, number, lines[number * band_lines:(number + 1) * band_lines]))
     return gen_cases.Case(name, made, lanes=lanes)
@@ -131,7 +137,15 @@ def main():
     parser.add_argument("--band-lines", type=int, default=8, help="lines a band")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--reuse", action="store_true", help="run the benches already built under --build")
+    parser.add_argument("--alignments", nargs="+", default=[DEFAULT_ALIGNMENT],
+                        help="first line of C, M, Y and K, A as 0 and B as 1, such as 0000; 'all' for every one")
     arguments = parser.parse_args()
+    alignments = arguments.alignments
+    if alignments == ["all"]:
+        alignments = [f"{value:04b}" for value in range(16)]
+    for alignment in alignments:
+        if not re.fullmatch(r"[01]{4}", alignment):
+            parser.error(f"alignment {alignment!r} is not four digits of 0 and 1")
 
     # Cases hold up to 170,000 link words, so the generator's cap is lifted
     # for this run. They are written below the build folder only.
@@ -141,12 +155,19 @@ def main():
     cases.mkdir(parents=True, exist_ok=True)
     names = {}
     for lanes in arguments.lanes:
-        for kind, cyan_v0 in (("dense", False), ("cyan_v0", True)):
-            name = f"{kind}_{arguments.bands}x{arguments.band_lines}_{lanes}"
-            case = rate_case(name, cyan_v0, lanes, arguments.bands, arguments.band_lines)
-            case.write(cases)
-            names.setdefault(lanes, []).append((kind, case.name))
-            print(f"{case.name}: {len(case.words)} link words, {len(case.output_lines)} lines", flush=True)
+        for alignment in alignments:
+            for kind, cyan_v0 in (("dense", False), ("cyan_v0", True)):
+                # Plane C at 1 bit per change repeats line A, so its first
+                # line is A in every alignment.
+                if cyan_v0 and alignment[0] != "0":
+                    continue
+                name = f"{kind}_{arguments.bands}x{arguments.band_lines}_{lanes}"
+                if alignment != DEFAULT_ALIGNMENT:
+                    name += f"_{alignment}"
+                case = rate_case(name, cyan_v0, lanes, arguments.bands, arguments.band_lines, alignment)
+                case.write(cases)
+                names.setdefault(lanes, []).append((kind, alignment, case.name))
+                print(f"{case.name}: {len(case.words)} link words, {len(case.output_lines)} lines", flush=True)
 
     if arguments.reuse:
         binaries = {lanes: work / f"lanes{lanes}" / "obj" / "bench" for lanes in arguments.lanes}
@@ -157,15 +178,15 @@ def main():
                              arguments.lanes)
             binaries = dict(zip(arguments.lanes, built))
 
-    jobs = [(lanes, kind, name) for lanes in arguments.lanes for kind, name in names[lanes]]
+    jobs = [(lanes, kind, alignment, name) for lanes in arguments.lanes for kind, alignment, name in names[lanes]]
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        results = list(pool.map(lambda job: run(binaries[job[0]], work, job[2]), jobs))
+        results = list(pool.map(lambda job: run(binaries[job[0]], work, job[3]), jobs))
 
-    print("lanes  workload  bench figure  slowest plane  head waits  lanes dry  result")
+    print("lanes  workload  alignment  bench figure  slowest plane  head waits  lanes dry  result")
     failed = 0
-    for (lanes, kind, name), result in zip(jobs, results):
-        print(f"{lanes:5d}  {kind:8s}  {result['figure']:12d}  {result['slowest']:13d}  {result['head_wait']:9.1f}%  "
-              f"{result['dry']:8.1f}%  {'pass' if result['passed'] else 'FAIL'}")
+    for (lanes, kind, alignment, name), result in zip(jobs, results):
+        print(f"{lanes:5d}  {kind:8s}  {alignment:9s}  {result['figure']:12d}  {result['slowest']:13d}  "
+              f"{result['head_wait']:9.1f}%  {result['dry']:8.1f}%  {'pass' if result['passed'] else 'FAIL'}")
         if not result["passed"]:
             failed += 1
             print(f"    {result['failure']}")

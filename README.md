@@ -51,8 +51,8 @@ plane that end in 24 jumps of 64 pixels have 246 changes, and their
 headers are 264 cycles apart, 2 more than changes plus 16. The port needs
 258 cycles for a line's 129 words, and the merger's turnaround between
 lines adds 6 (`make fill-sweep`, `fill-sweep`). With three lanes the press
-runs at 42,242 lines/s on lines of 2,048 changes with plane C at 1 bit per
-change, against 43,000 (`three-lanes`).
+runs at 37,722 lines/s at worst on lines of 2,048 changes, against 43,000
+(`three-lanes`).
 Release 1.1 meets setup and hold with about 15 ps to spare, and its
 hand-off's Liberty models have no arc from `out_clk`. The releases are
 described in `doc/release.rst`, and each stays buildable from its commit.
@@ -105,7 +105,7 @@ names its run. What the table leaves out has not been run on release 1.2.
 |---|---|---|
 | press throughput, dense halftone, four planes | at least 50,000 lines/s | 51,607 lines/s (runs/mutants-04) |
 | press throughput, plane C at 1 bit per change and M, Y, K at 3 | at least 50,000 lines/s | 54,763 lines/s (runs/mutants-04) |
-| press throughput with three lanes, lines of 2,048 changes | 43,000 lines/s | missed: the slowest plane runs at 42,242 lines/s with plane C at 1 bit per change and 42,339 with all planes at 3 bits per change. Each band's first line, coded against white at 6 bits per change, holds its lane up to 720 cycles while the link also feeds the other two lanes, and fewer than three bands decode at the start and end of the stream (`tests/throughput/lane_rate.py`, runs/link-rule-02) |
+| press throughput with three lanes, lines of 2,048 changes | 43,000 lines/s | missed: over every alignment of the planes' lines, the slowest plane runs at 37,722 lines/s at worst with all planes at 3 bits per change (6 bands of 16 lines, C and K starting their bands on the 2,048-change line), and at 42,242 at worst with plane C at 1 bit per change. In that worst alignment one plane falls a band behind and decodes its last band alone after the others end; in the others the slowest plane runs at 42,131 to 42,600 lines/s (`tests/throughput/lane_rate.py`, runs/link-rule-03) |
 | line timing after long jumps | within the bound on every line | lane times within the bound from 1 to 24 spread jumps and 1 to 25 jumps of 64 pixels; headers of vertical-coded lines within changes plus 16 after 1 to 23 jumps of 64 pixels, 5 to 9 cycles to spare, and at the port's 264 cycles after 25; after 24 jumps 264 cycles apart against 262 (`make fill-sweep`, runs/rtl-fill-04, in `signoff/pending`) |
 | code error on zeros that end the data inside a line | rule 1 of the specification's decoding errors | the `errors` run passes with its five new bands, and the release 1.1 RTL fails it (runs/rtl-code-error-01) |
 | mutants caught by the bench | 85% of 30, 70% of 20 in control logic | 26 of 30, 16 of 20 (runs/mutants-04) |
