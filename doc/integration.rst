@@ -10,11 +10,11 @@ integration, package, board and test teams need. The pins and registers
 themselves are defined in the interface document, and the design in the
 specification.
 
-The figures below come from release 1.1's closing run (runs/signoff-10, a
-clean ``make signoff`` of commit bed8bc1): the final database of the frozen
-RTL (3b73795), its sign-off, the MBIST drop variant, the netlist simulations
-on its final netlist and the hand-off built from it. Older runs are named
-where a figure comes from one.
+The figures below come from release 1.2's closing run (runs/signoff-11, from a
+clean clone of commit 2dc801e): the final database of the frozen RTL
+(d0588a6), its sign-off, the MBIST drop variant, the netlist simulations on
+its final netlist and the hand-off built from it. Older runs are named where a
+figure comes from one.
 
 Pads
 ----
@@ -171,7 +171,7 @@ hold, so the board needs no close matching of the output traces.
 ``out_clk`` comes from a register on the falling edge of ``core_clk``.
 
 ``rx_stall`` meets its budget at every corner in the function modes, so
-the sender sees it at least 3.0 ns before its edge (runs/signoff-10). In
+the sender sees it at least 3.0 ns before its edge (runs/signoff-11). In
 the tap mode the tester samples ``rx_stall`` and ``spi_miso`` on TCK, like
 the other EXTEST outputs.
 
@@ -185,15 +185,15 @@ command's power and IR checks.
 ======================================  ==========  ==========  ==========  ====================
 workload                                power       drop VDD    drop VSS    run
 ======================================  ==========  ==========  ==========  ====================
-dense halftone on all lanes, output     175.5 mW    0.63%       0.51%       runs/signoff-10
-streaming (the peak)                                (7.59 mV)   (6.15 mV)
-MBIST, all 13 SRAMs every cycle         120.4 mW    0.56%       0.43%       runs/signoff-10
-                                                    (6.72 mV)   (5.21 mV)
+dense halftone on all lanes, output     179.5 mW    0.68%       0.54%       runs/signoff-11
+streaming (the peak)                                (8.19 mV)   (6.46 mV)
+MBIST, all 13 SRAMs every cycle         124.0 mW    0.63%       0.48%       runs/signoff-11
+                                                    (7.56 mV)   (5.78 mV)
 ======================================  ==========  ==========  ==========  ====================
 
 The chip is flat, so the whole 1.6% is its own. A package or board that
 adds drop ahead of the pads must take its share from the margin between
-0.63% and 1.6%.
+0.68% and 1.6%.
 
 Scan test
 ---------
@@ -213,32 +213,32 @@ The scan test shifts eight chains through the link pads. Chain n enters on
 
 The chains come from the flow's chain list (``scan_chains.txt`` in the
 hand-off). Every chain starts on an rx_clk flop and passes into core_clk
-through a lockup latch. From release 1.2 on, a chain that holds output
-registers ends in them and reaches them through a second lockup latch,
-because they take core_clk_div2 in the function modes. ``make scan-sim`` on
-the final netlist of release 1.1's closing run measured (runs/signoff-10):
+through a lockup latch. A chain that holds output registers ends in them
+and reaches them through a second lockup latch, because they take
+core_clk_div2 in the function modes. ``make scan-sim`` on the final netlist
+of release 1.2's closing run measured (runs/signoff-11):
 
 =====  ============  ==========  =============  ===========  ============
 chain  scan in       flops       lockup latch   falling      shift delay
 =====  ============  ==========  =============  ===========  ============
-0      rx_data[0]    1,412       1              0            1,412
-1      rx_data[1]    1,410       1              0            1,410
-2      rx_data[2]    1,411       1              0            1,411
-3      rx_data[3]    1,410       1              0            1,410
-4      rx_data[4]    1,412       1              1            1,411
-5      rx_data[5]    1,411       1              0            1,411
-6      rx_data[6]    1,411       1              0            1,411
-7      rx_data[7]    1,406       1              0            1,406
+0      rx_data[0]    1,488       2              0            1,488
+1      rx_data[1]    1,488       1              0            1,488
+2      rx_data[2]    1,486       1              0            1,486
+3      rx_data[3]    1,487       1              0            1,487
+4      rx_data[4]    1,488       2              0            1,488
+5      rx_data[5]    1,488       2              1            1,487
+6      rx_data[6]    1,487       1              0            1,487
+7      rx_data[7]    1,483       1              0            1,483
 =====  ============  ==========  =============  ===========  ============
 
-Chain 4 holds the falling-edge register that makes ``out_clk``, so it shifts
-in one cycle less than its length. The simulation shifts 1,604 cycles of
+Chain 5 holds the falling-edge register that makes ``out_clk``, so it shifts
+in one cycle less than its length. The simulation shifts 1,680 cycles of
 0011 0101 followed by a random tail into every chain, drives the scan inputs
 10 ns after each rising edge and finds every chain's pattern at exactly its
 expected delay. No capture patterns (ATPG) have been made.
 
 Hold in shift is met at every corner in the sign-off timing of the shift
-mode (runs/signoff-10), with the scan inputs changed at any time
+mode (runs/signoff-11), with the scan inputs changed at any time
 after the rising edge within their budget.
 
 MBIST
@@ -390,33 +390,25 @@ own, with the pins as they are on the chip.
 Open items
 ----------
 
-The sign-off command passes release 1.1's closing run (runs/signoff-10),
-and the hand-off views of this document are release 1.1's. Release 1.2
-changes the RTL (see the release notes) and has not been signed off. The
-chip is not signed off in full, and these items are open.
+Release 1.2's closing run (runs/signoff-11) passes every check of the
+sign-off command, DRC and LVS included, and the xprop, scan and MBIST
+netlist simulations pass on its final netlist. The hand-off views of this
+document are release 1.2's.
+The release sign-off (``signoff run --release``) has not completed on it. These items are open.
 
 ===========================  ====================================================================
 item                         figure
 ===========================  ====================================================================
-release sign-off             ``signoff run --release`` has not completed on release 1.1. Its run
-                             beside the closing sign-off was ended for lack of memory
-release 1.2                  not signed off
-line timing, long jumps      on release 1.1 a dense line after 13 to 15 long jumps takes 1 to 2
-                             cycles over its own bound. Lines that end in 24 jumps of 64
-                             pixels have their headers 264 cycles apart, 2 over changes plus
-                             16, since the output port paces them (``make fill-sweep``,
+line timing, long jumps      lines that end in 24 jumps of 64 pixels leave their headers 264
+                             cycles apart, 2 over changes plus 16, since the output port and
+                             the merger's turnaround pace them (``make fill-sweep``,
                              ``signoff/pending``)
 line timing against the      lines with passes, long runs or VR3 chains over a dense reference
 requirement                  line take more than changes plus 16 cycles, by up to 1,025
                              (``signoff/pending``)
-setup and hold margins       met with +0.014 ns at the slow corner and +0.015 ns at the fast
-                             corner. Release 1.0 had +0.038 ns of hold
+three lanes                  37,722 lines/s at worst against 43,000 (``signoff/pending``)
+setup and hold margins       met with +0.001 ns at the slow corner and +0.006 ns at the fast
+                             corner
 Liberty models               no arc from ``out_clk`` to the output port. The ports reports
                              give those paths
 ===========================  ====================================================================
-
-Setup at every corner in every mode (worst +0.014 ns at the slow corner),
-hold, slew, load and clock slew, the output ports in every mode, DRC (the
-kit's whole deck with density), LVS, equivalence, power and drop pass on
-the closing run's final layout, and the xprop, scan and MBIST netlist
-simulations pass on its final netlist.

@@ -1,12 +1,35 @@
 Goldenrod-MMR release 1.2
 =========================
 
-Release 1.2 is in progress. Its RTL is frozen at commit d0588a6. Its flow
-is release 1.1's with three changes: the ECO stage judges setup on the
-worst endpoint that is neither a port nor an output register (commits
-613278f and e214659), the scan stitching puts a lockup latch ahead of the
-output registers (commit 68066a4), and the tree stage allows eight rounds
-of branch balance buffers (commit ea7b287). It has not been signed off.
+Release 1.2 is the design at commit 2dc801e. Its RTL is frozen at
+commit d0588a6. Its flow is release 1.1's with three changes: the ECO stage
+judges setup on the worst endpoint that is neither a port nor an output
+register (commits 613278f and e214659), the scan stitching puts a lockup
+latch ahead of the output registers (commit 68066a4), and the tree stage
+allows eight rounds of branch balance buffers (commit ea7b287).
+Its closing run gave SIGNOFF PASS. The release sign-off has not completed,
+and four targets are missed (see Open items), so the chip is not signed off
+in full.
+
+Sign-off
+--------
+
+=====================================  ==========================================================
+run                                    result
+=====================================  ==========================================================
+closing ``make signoff`` steps         SIGNOFF PASS, every check passes, DRC (8,067 s) and LVS
+(clean clone of 2dc801e)               (4,630 s) included; the MBIST drop variant, the netlist
+                                       checks, ``check-routed`` and the hand-off pass
+                                       (runs/signoff-11)
+``signoff run --release``              not completed
+CI (``.ci/run``, clean clone)          exit 0 in 44 min on four cores (ci-15 in runs/runs.csv,
+                                       commit e17930d)
+=====================================  ==========================================================
+
+The closing run's build holds the stages that ``make final`` wrote for
+runs/droute-10 at commit ea7b287. Nothing that the flow reads changed
+between ea7b287 and 2dc801e, and in the clean clone ``make -q final``
+found every stage up to date (runs/signoff-11).
 
 What changes from release 1.1
 -----------------------------
@@ -43,32 +66,16 @@ registers out of its setup judgement    the sign-off gives +1.34 ns, and the sta
 (flow)                                  closed setup at sign-off (runs/eco-09)
 ======================================  ==================================================================
 
-Runs so far
------------
+Hand-off views
+--------------
 
-=====================================  ==========================================================
-run                                    result
-=====================================  ==========================================================
-bench, coverage and mutants            17 of 17 runs, 98.6% of lines and 97.4% of branches,
-on the RTL                             26 of 30 and 16 of 20 mutants (runs/rtl-fill-04,
-                                       runs/link-rule-02)
-fill sweep, expander bench, code       runs/rtl-fill-04 and runs/rtl-code-error-01
-error case
-three lanes on lines of 2,048          37,722 lines/s at worst over every alignment of the planes'
-changes                                lines (runs/link-rule-03)
-first layout (RTL of e206be0),         0 overflow, 0 router violations, ECO rejected
-synthesis to GDS                       (runs/droute-09)
-sign-off without DRC on it             SIGNOFF FAIL: 21 checks pass, slack, clocks, electrical
-                                       and crossings fail (runs/droute-09)
-its ECO again, judged without the      accepted; setup +0.066 ns, clocks and electrical pass,
-output registers                       one scan-input hold miss (runs/eco-09)
-layout of the frozen RTL               0 overflow, 0 router violations, ECO accepted
-                                       (runs/droute-10)
-sign-off without DRC and LVS on it     slack 81 of 81 (setup +0.001 ns, hold +0.006 ns),
-                                       clocks, electrical, crossings and the other 20
-                                       checks that ran pass (runs/droute-10)
-CI (``.ci/run``, clean clone)          exit 0 in 37 min on four cores (commit 2699d9a)
-=====================================  ==========================================================
+``make handoff`` writes the same 27 views as for release 1.1 (see below and
+the integration notes). To rebuild them, clone the repository at commit
+2dc801e with an empty ``build/`` and run ``make signoff``. It
+builds every stage from synthesis to GDS, the ECO stage included, which
+took about 4 hours in runs/droute-10, then runs the sign-off (about 3
+hours), the MBIST drop variant and the netlist checks, and ends with
+``make handoff``.
 
 Open items
 ----------
@@ -76,9 +83,7 @@ Open items
 =====================================  ==========================================================
 item                                   state
 =====================================  ==========================================================
-sign-off                               no DRC or LVS on the layout of the frozen RTL, no netlist
-                                       checks on its final netlist, no closing ``make signoff``
-                                       and no release run (runs/droute-10)
+``signoff run --release``              not completed on release 1.2
 line timing after long jumps           lines that end in 24 jumps of 64 pixels leave their
                                        headers 264 cycles apart, 2 over changes plus 16, set by
                                        the port and the merger's turnaround (``make
@@ -88,6 +93,12 @@ line timing against the requirement    lines with passes, long runs or VR3 chain
                                        up to 1,025 (in ``signoff/pending``)
 three lanes                            37,722 lines/s at worst against 43,000 (in
                                        ``signoff/pending``)
+setup after the resize stage           -0.485 ns with ideal clocks, outside the trial bar of
+                                       -0.42 ns in three groups (in ``signoff/pending``)
+setup margin                           +0.001 ns at the slow corner, so any change to the layout
+                                       must close timing again
+Liberty models                         no arc from ``out_clk`` to the output port. The ports
+                                       reports give those paths
 =====================================  ==========================================================
 
 Goldenrod-MMR release 1.1
@@ -120,6 +131,130 @@ Every flow database from placement to the final one has the same bytes, the
 ECO stage's log lists the same edits, and KLayout reports the two final GDS
 files equal. Nothing that the flow reads changed between the two commits.
 The README's target table comes from the closing run.
+
+Targets
+-------
+
+Release 1.1's column comes from its closing run (runs/signoff-10, commit
+bed8bc1) unless it names another run, and release 1.0's from its closing
+run (runs/signoff-08, commit 8723e66).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 31 31
+
+   * - target
+     - required
+     - release 1.1
+     - release 1.0
+   * - press throughput, dense halftone, four planes
+     - at least 50,000 lines/s
+     - 51,607 lines/s
+     - 51,607 lines/s
+   * - press throughput, plane C at 1 bit per change and M, Y, K at 3
+     - at least 50,000 lines/s
+     - 54,763 lines/s
+     - 54,763 lines/s
+   * - setup in every mode, signed off
+     - met at the slow, typical and fast corners
+     - met at every corner in every mode, worst +0.014 ns at the slow corner (lane 1's engine, window_valid to b2_ready)
+     - -0.239 ns at the slow corner in func, mbist and tap on 1 of 23,594 endpoints; met at the typical and fast corners and in shift
+   * - hold in every mode, signed off
+     - met
+     - met at every corner, worst +0.015 ns
+     - met at every corner, worst +0.038 ns
+   * - setup at the slow corner, placed, ideal clocks
+     - worst slack no worse than -0.42 ns (5% of the period)
+     - -0.330 ns (lane decoder), every group within the bar (droute-08; the closing run's placement has the same bytes)
+     - -1.55 ns (pass F); not met (runs/groute-09)
+   * - recovery, removal, clock gating checks
+     - met
+     - met
+     - met
+   * - output ports, every mode
+     - met
+     - met, worst +0.097 ns at rx_stall
+     - met
+   * - slew, capacitance, fanout
+     - within Liberty's and the SDC's limits
+     - met (37 of 37)
+     - met (37 of 37)
+   * - clock pin slew at the typical corner
+     - at most 150 ps
+     - met (clocks 47 of 47)
+     - met
+   * - global route
+     - no overflow
+     - 0
+     - 0 (runs/groute-10)
+   * - detailed route
+     - no violation
+     - 0 violations and 0 antenna nets, also after the ECO stage's route of 540 nets
+     - 0 violations and 0 antenna nets, also after the ECO stage's route of 642 nets
+   * - DRC
+     - clean
+     - clean: the kit's whole deck with density, in 10,579 s (979 Pad.fR markers where bond pads meet their I/O cells, inside the kit's cells, not counted)
+     - clean: the kit's whole deck with density, in 9,871 s (979 Pad.fR markers where bond pads meet their I/O cells, inside the kit's cells, not counted)
+   * - LVS
+     - clean
+     - 29 of 29
+     - 29 of 29
+   * - die
+     - 10,500,000 to 10,530,000 um² (the frozen outline)
+     - 3,242.6 um square, 10,514,455 um²
+     - the same
+   * - scan chains
+     - 8, lengths within 1%
+     - 8 chains of 1,406 to 1,412 flip-flops (0.42%), each from an rx_clk head, 8 lockup latches; every chain shifts its expected delay on the final netlist (``make scan-sim``)
+     - 8 chains of 1,351 to 1,357 flip-flops (0.44%)
+   * - MBIST through the TAP on the netlist
+     - March C- on 13 SRAMs within 50,000 cycles
+     - 5,195 cycles on the final netlist, every macro passes; a stuck bit is reported at its macro (5) and address (347)
+     - 5,195 cycles, every macro passes; a stuck bit is reported at its macro and address
+   * - no unknown control output after reset
+     - none
+     - passes on the final netlist
+     - passes on the final netlist
+   * - gate-level bench on the synthesized and final netlists
+     - every run passes from three random starts and from all ones
+     - 24 of 24
+     - 22 of 22
+   * - static IR drop per rail at the peak
+     - at most 1.6%
+     - 0.63% on VDD (7.59 mV) and 0.51% on VSS (6.15 mV); 0.56% and 0.43% on the MBIST workload
+     - 0.65% on VDD and 0.51% on VSS; 0.56% and 0.42% on the MBIST workload
+   * - power on the dense-halftone workload
+     - reported
+     - 175.5 mW (MBIST workload 120.4 mW)
+     - 172.4 mW (MBIST workload 118.2 mW)
+   * - cells
+     - planned 31,000; size check at most 93,000 logic cells
+     - 89,215 logic cells
+     - 86,018 logic cells
+   * - mutants caught by the bench
+     - 85% of 30, 70% of 20 in control logic
+     - 26 of 30, 16 of 20
+     - 26 of 30, 15 of 20
+   * - coverage
+     - 90% of lines and branches
+     - 98.5% of lines, 97.2% of branches
+     - 98.5% of lines, 97.1% of branches
+   * - crossings
+     - every crossing listed with its scheme
+     - 17 of 17
+     - 17 of 17
+   * - hand-off views
+     - every view from the final database
+     - 27 files; the abstract and pad list checks pass, and the Liberty models, LEF, SDC and netlists equal those of signoff-09 (runs/signoff-10)
+     - every view built in 8 min 54 s; the abstract and pad list checks pass
+   * - release sign-off
+     - SIGNOFF PASS under ``--release``
+     - not completed: its run beside the closing sign-off was ended for lack of memory (runs/signoff-10)
+     - SIGNOFF FAIL on the open setup row alone, 29 checks pass (runs/release-01)
+   * - line timing
+     - at most changes plus 16 cycles on every line
+     - not met on lines with passes, or with long runs or VR3 chains over a dense reference line. The worst is an all-white line under a line of 2,048 changes, whose bound is 1,041 cycles against 16, or 1,025 over (the ``lines`` case's bandstats, band C2 line 1, in ``signoff/pending``). Dense halftone coded in vertical mode meets it (992 changes in 999 cycles, rtl-lane-check-01). Against the design's bound of tokens plus 16 plus extra reference reads, the bench gives dense_jumps 274, 284 and 288 cycles against 294, 301 and 311, the E-6 case 2,000 against 2,029 (rtl-fill-02); 1 to 2 cycles over after 13 to 15 long jumps (``make fill-sweep``, in ``signoff/pending``, rtl-lane-check-01)
+     - not met on the same lines; 10 to 13 cycles over after a dense line ending in long jumps
 
 What changed from release 1.0
 -----------------------------

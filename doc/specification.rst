@@ -670,38 +670,42 @@ group of loads and a copy of its FIFO head for each pick (the one setup
 endpoint that release 1.0 missed, drop_word to b2_ready, ran through twelve
 fan-out buffers on these registers; runs/rtl-drop-01).
 
-It is frozen at commit e206be0 for release 1.2. The fill queue has sixteen
+It is frozen at commit d0588a6 for release 1.2. The fill queue has sixteen
 entries, so a line that ends in many long jumps no longer holds the engine
-past its bound (runs/rtl-fill-03), and the decoder flags an end token that
+past its bound (runs/rtl-fill-03). The decoder flags an end token that
 stands on six or more zeros, which the engine reports as a code error inside
-a line (runs/rtl-code-error-01).
+a line (runs/rtl-code-error-01). A line's descriptor leaves before its fill
+words, and the fills take the raster port ahead of the next line when the
+merger's reads come near them (runs/rtl-fill-04).
 
 Implemented figures
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.1's closing run (runs/signoff-10, from a clean clone of commit
-bed8bc1) built the frozen RTL to its final layout, the same layout as
-runs/signoff-09 and runs/droute-08.
+Release 1.2's closing run (runs/signoff-11, from a clean clone of commit
+2dc801e) signed off the frozen RTL's final layout, which runs/droute-10 built
+with the flow of commit ea7b287.
 
 =====================================  ================================================
 figure                                 closing run
 =====================================  ================================================
-size check                             89,215 logic cells (limit 93,000; planned 31,000)
+size check                             91,980 logic cells (limit 93,000; planned 31,000)
 die, core                              3,242.6 um square (10,514,455 um²), core
                                        2,532.6 um, northeast keep-out 506.5 um square
-standard-cell area, utilization        3,549,328 um² after the ECO stage (1,812,792
-                                       um² of cells, 1,736,536 um² of SRAMs), 55%
-clock tree                             2,705 buf_16 tree buffers, 10 buf_2 balance
-                                       buffers, 4 lane clock gates (final netlist)
-clock arrival at the registers         core_clk 3.43 ns at the slow corner (typical
-                                       2.19 ns, fast 1.51 ns); rx_clk 1.62 ns, tck
-                                       2.27 ns
-clock pin slew, typical corner         at most 99.1 ps (limit 150 ps)
-setup and hold                         worst +0.014 ns (slow corner) and +0.015 ns
-                                       (fast corner), every mode
-scan chains                            8 chains of 1,406 to 1,412 flip-flops, 8 lockup
-                                       latches
-power, grid drop, dense halftone       175.5 mW, 0.63% on VDD and 0.51% on VSS (limit
+standard-cell area, utilization        3,623,234 um² after the ECO stage (1,886,698
+                                       um² of cells, 1,736,536 um² of SRAMs), 57%
+clock tree                             2,727 buf_16 tree buffers, a buf_16 head on the
+                                       ungated branch, 23 buf_2 balance buffers, 5
+                                       lane clock gates (lane 3's cloned), from the
+                                       final netlist
+clock arrival at the registers         core_clk 3.58 ns on average at the slow corner
+                                       (typical 2.30 ns, fast 1.59 ns); rx_clk 1.64 ns,
+                                       tck 2.36 ns
+clock pin slew, typical corner         at most 93.8 ps (limit 150 ps)
+setup and hold                         worst +0.001 ns (slow corner) and +0.006 ns (fast
+                                       corner), every mode
+scan chains                            8 chains of 1,483 to 1,488 flip-flops, 11
+                                       lockup latches
+power, grid drop, dense halftone       179.5 mW, 0.68% on VDD and 0.54% on VSS (limit
                                        1.6%)
 =====================================  ================================================
 

@@ -82,3 +82,5 @@ rtl-fill-04,RTL fill sweep and bench (descriptor before its fills; 64-pixel fami
 ci-13,make ci from a clean clone of 2699d9a (.ci/run exit 0 in 37 min on four cores; bench 17/17; mutants 26/30 and 16/20 with the earlier survivors; expander bench 6/6; scan shift 8 chains of 1483 to 1488 with 11 lockup latches),not run,not run,not run,not run,not run,not run
 droute-10,layout of the frozen release 1.2 RTL (d0588a6; flow ea7b287; ECO accepted; sign-off without DRC and LVS: every check run passes; not a closing run),0.001,not run,0.006,0,0,not run
 link-rule-03,three and four lanes on lines of 2048 changes over every alignment of the planes' lines (LANES 3: slowest plane 37722 at worst dense and 42242 with C at 1 bit per change; LANES 4: 54862 to 56802; 144 runs pass),not run,not run,not run,not run,not run,not run
+ci-15,make ci from a clean clone of e17930d (.ci/run exit 0 in 44 min on four cores beside the closing sign-off),not run,not run,not run,not run,not run,not run
+signoff-11,closing steps of make signoff in a clean clone of 2dc801e on the build of droute-10 (SIGNOFF PASS: 29 pass; DRC 0 in 8067 s; LVS 29/29; MBIST variant and netlist checks and hand-off pass),0.001,not run,0.006,0,0,3623234
