@@ -394,7 +394,8 @@ Release 1.2's closing run (runs/signoff-11) passes every check of the
 sign-off command, DRC and LVS included, and the xprop, scan and MBIST
 netlist simulations pass on its final netlist. The hand-off views of this
 document are release 1.2's.
-The release sign-off (``signoff run --release``) has not completed on it. These items are open.
+The release sign-off (``signoff run --release``) passes on the same build
+(runs/release-02). These items are open.
 
 ===========================  ====================================================================
 item                         figure

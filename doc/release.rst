@@ -7,9 +7,9 @@ judges setup on the worst endpoint that is neither a port nor an output
 register (commits 613278f and e214659), the scan stitching puts a lockup
 latch ahead of the output registers (commit 68066a4), and the tree stage
 allows eight rounds of branch balance buffers (commit ea7b287).
-Its closing run gave SIGNOFF PASS. The release sign-off has not completed,
-and four targets are missed (see Open items), so the chip is not signed off
-in full.
+Its closing run and its release sign-off both gave SIGNOFF PASS. Four
+targets that the sign-off command does not measure are missed (see Open
+items).
 
 Sign-off
 --------
@@ -21,7 +21,8 @@ closing ``make signoff`` steps         SIGNOFF PASS, every check passes, DRC (8,
 (clean clone of 2dc801e)               (4,630 s) included; the MBIST drop variant, the netlist
                                        checks, ``check-routed`` and the hand-off pass
                                        (runs/signoff-11)
-``signoff run --release``              not completed
+``signoff run --release``              SIGNOFF PASS, 30 checks pass, the record included
+                                       (runs/release-02)
 CI (``.ci/run``, clean clone)          exit 0 in 44 min on four cores (ci-15 in runs/runs.csv,
                                        commit e17930d)
 =====================================  ==========================================================
@@ -83,7 +84,6 @@ Open items
 =====================================  ==========================================================
 item                                   state
 =====================================  ==========================================================
-``signoff run --release``              not completed on release 1.2
 line timing after long jumps           lines that end in 24 jumps of 64 pixels leave their
                                        headers 264 cycles apart, 2 over changes plus 16, set by
                                        the port and the merger's turnaround (``make

@@ -84,3 +84,4 @@ droute-10,layout of the frozen release 1.2 RTL (d0588a6; flow ea7b287; ECO accep
 link-rule-03,three and four lanes on lines of 2048 changes over every alignment of the planes' lines (LANES 3: slowest plane 37722 at worst dense and 42242 with C at 1 bit per change; LANES 4: 54862 to 56802; 144 runs pass),not run,not run,not run,not run,not run,not run
 ci-15,make ci from a clean clone of e17930d (.ci/run exit 0 in 44 min on four cores beside the closing sign-off),not run,not run,not run,not run,not run,not run
 signoff-11,closing steps of make signoff in a clean clone of 2dc801e on the build of droute-10 (SIGNOFF PASS: 29 pass; DRC 0 in 8067 s; LVS 29/29; MBIST variant and netlist checks and hand-off pass),0.001,not run,0.006,0,0,3623234
+release-02,signoff run --release on the build of signoff-11 from the clean clone of 2dc801e (SIGNOFF PASS: 30 pass incl. record 17/17; DRC 3224 s; LVS 4660 s),0.001,not run,0.006,0,0,3623234

@@ -18,21 +18,21 @@ at ea7b287. Its closing run, the steps of `make signoff` in a clean clone
 of commit 2dc801e (runs/signoff-11), gave SIGNOFF PASS. Every check of the
 sign-off command passes, DRC and LVS included, and so do the MBIST drop
 variant, the netlist checks on the final netlist, `check-routed` and the
-hand-off. `signoff run --release` on that build started after the closing
-run and has not completed. Setup is met at the slow corner by under a
-picosecond (+0.001 ns), so any change to the layout must close timing
-again.
+hand-off. `signoff run --release` on that build, run alone after it, gave
+SIGNOFF PASS as well (runs/release-02). Setup is met at the slow corner by
+under a picosecond (+0.001 ns), so any change to the layout must close
+timing again.
 
-The chip misses four targets, and each stands in `signoff/pending`. Lines
-with passes, or with long runs or VR3 chains over a dense reference line,
-take more than their changes plus 16 cycles, by up to 1,025 cycles
-(`line-bound`). Lines of one plane that end in 24 jumps of 64 pixels leave
-their headers 264 cycles apart, 2 more than changes plus 16 (`fill-sweep`).
-With three lanes the press runs at 37,722 lines/s at worst against 43,000
-(`three-lanes`). After the resize stage, with ideal clocks, three groups of
-paths are outside the trial bar of -0.42 ns (`placed-setup`). The releases
-are described in `doc/release.rst`, and each stays buildable from its
-commit.
+The chip misses four targets that the sign-off command does not measure,
+and each stands in `signoff/pending`. Lines with passes, or with long runs
+or VR3 chains over a dense reference line, take more than their changes
+plus 16 cycles, by up to 1,025 cycles (`line-bound`). Lines of one plane
+that end in 24 jumps of 64 pixels leave their headers 264 cycles apart, 2
+more than changes plus 16 (`fill-sweep`). With three lanes the press runs
+at 37,722 lines/s at worst against 43,000 (`three-lanes`). After the resize
+stage, with ideal clocks, three groups of paths are outside the trial bar
+of -0.42 ns (`placed-setup`). The releases are described in
+`doc/release.rst`, and each stays buildable from its commit.
 
 ## Targets
 
@@ -67,7 +67,7 @@ another run. Release 1.1's and 1.0's figures are in `doc/release.rst`.
 | coverage | 90% of lines and branches | 98.6% of lines, 97.4% of branches |
 | crossings | every crossing listed with its scheme | 17 of 17 |
 | hand-off views | every view from the final database | 27 files; the abstract and pad list checks pass |
-| release sign-off | SIGNOFF PASS under `--release` | not completed; it started on the closing run's build after the closing run |
+| release sign-off | SIGNOFF PASS under `--release` | SIGNOFF PASS, 30 checks pass, the record of runs/signoff.csv included (runs/release-02) |
 | line timing | at most changes plus 16 cycles on every line | not met on lines with passes, or with long runs or VR3 chains over a dense reference line. The worst is an all-white line under a line of 2,048 changes, whose bound is 1,041 cycles against 16 (the `lines` case's bandstats, band C2 line 1, `line-bound`) |
 | line timing after long jumps | within the bound on every line | lane times within the bound from 1 to 24 spread jumps and 1 to 25 jumps of 64 pixels; headers within changes plus 16 after 1 to 23 jumps of 64 pixels, with 5 to 9 cycles to spare, and at the port's 264 cycles after 25; after 24 jumps 264 cycles apart against 262 (`make fill-sweep`, runs/rtl-fill-04, `fill-sweep`) |
 | code error on zeros that end the data inside a line | rule 1 of the specification's decoding errors | the `errors` run passes with its five new bands, and the release 1.1 RTL fails it (runs/rtl-code-error-01) |
