@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 CONFIG := signoff/goldenrod.toml
 
-.PHONY: all cases rtl-check bench inside expander-bench engine-proof mutant-proofs fill-sweep early ci signoff model clean
+.PHONY: all cases rtl-check bench inside expander-bench engine-proof mutant-proofs fill-sweep antenna-probes antenna-strict early ci signoff model clean
 
 all: place
 
@@ -101,18 +101,41 @@ fill-sweep: inside
 	python3 tests/sweeps/fill_jumps.py --family sixty_four --bench build/inside/obj/bench --work build/sweeps/fill_sixty_four || status=1; \
 	exit $$status
 
+# Strict antenna check
+# The probes must come out as expected: a long Metal2 wire on a bare input
+# and one whose diode joins only on Metal3 fail, one with its diode on Metal2
+# passes. The final layout takes over half an hour.
+ANTENNA_WORK := build/antenna
+ANTENNA_CHECK := python3 tests/antenna/antenna_strict.py --threads 4
+
+antenna-probes:
+	$(PYTHON_EXE) tests/antenna/probe.py --out $(ANTENNA_WORK)/probes
+	for probe in bare diode late_diode; do \
+	  $(ANTENNA_CHECK) --gds $(ANTENNA_WORK)/probes/$$probe.gds --top $$probe --work $(ANTENNA_WORK)/$$probe \
+	    > $(ANTENNA_WORK)/$$probe.txt; \
+	  echo "antenna probe $$probe: exit $$?, $$(tail -1 $(ANTENNA_WORK)/$$probe.txt)"; \
+	done
+	grep -q '^ANTENNA-STRICT FAIL: [0-9]* items' $(ANTENNA_WORK)/bare.txt
+	grep -q '^ANTENNA-STRICT FAIL: [0-9]* items' $(ANTENNA_WORK)/late_diode.txt
+	grep -q '^ANTENNA-STRICT PASS' $(ANTENNA_WORK)/diode.txt
+
+antenna-strict: build/flow/final/goldenrod_mmr.gds
+	$(ANTENNA_CHECK) --gds $< --top goldenrod_mmr --work $(ANTENNA_WORK)/final | tee $(ANTENNA_WORK)/final.txt; \
+	  exit $${PIPESTATUS[0]}
+
 # Constraints and taps of the placed design
 early: place
 	signoff run $(CONFIG) --early build/flow/place/goldenrod_mmr.odb
 
 # What CI runs on every landing
-ci: rtl-check bench inside expander-bench engine-proof mutant-proofs place check-floorplan early scan-gate-sim
+ci: rtl-check bench inside expander-bench engine-proof mutant-proofs antenna-probes place check-floorplan early scan-gate-sim
 
 # Every level from a clean checkout to GDS, then the whole sign-off, the
-# MBIST drop variant and the netlist checks on the final netlist. Every step
-# runs, and the target fails if one of them failed. The whole run records
-# its figures in runs/signoff.csv (SIGNOFF_RECORD), which is committed with
-# the run's record; SIGNOFF_RECORD= leaves the file as it is.
+# MBIST drop variant, the netlist checks on the final netlist and the strict
+# antenna check. Every step runs, and the target fails if one of them
+# failed. The whole run records its figures in runs/signoff.csv
+# (SIGNOFF_RECORD), which is committed with the run's record;
+# SIGNOFF_RECORD= leaves the file as it is.
 FINAL_NETLIST := build/flow/final/goldenrod_mmr.v
 SIGNOFF_CORES ?= 14
 SIGNOFF_RECORD ?= --record
@@ -124,6 +147,7 @@ signoff: final
 	$(MAKE) xprop mbist-sim NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_NETLIST) CHAINS=build/flow/scan_chains.txt || status=1; \
 	$(MAKE) check-routed || status=1; \
+	$(MAKE) antenna-strict || status=1; \
 	$(MAKE) -j3 handoff || status=1; \
 	exit $$status
 

@@ -59,7 +59,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/resized.odb flow/scripts/cts.tcl flow/scrip
 $(FLOW_BUILD)/shift_hold.odb: $(FLOW_BUILD)/cts.odb flow/scripts/shift_hold.tcl $(FLOW_CONSTRAINTS)
 	$(OPENROAD_RUN) flow/scripts/shift_hold.tcl 2>&1 | tee $(FLOW_BUILD)/logs/shift_hold.log; exit $${PIPESTATUS[0]}
 
-$(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/shift_hold.odb flow/scripts/groute.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/corner_rc.tcl flow/scripts/flow_exceptions.tcl $(FLOW_CONSTRAINTS)
+$(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/shift_hold.odb flow/scripts/groute.tcl flow/scripts/macro_diodes.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/corner_rc.tcl flow/scripts/flow_exceptions.tcl $(FLOW_CONSTRAINTS)
 	$(OPENROAD_RUN) flow/scripts/groute.tcl 2>&1 | tee $(FLOW_BUILD)/logs/groute.log; exit $${PIPESTATUS[0]}
 
 # Detailed routing and the ECO stage run on 12 threads, since nothing else

@@ -76,6 +76,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "raster read data buffers: $macro_buffers"
+source [file join [file dirname [info script]] macro_diodes.tcl]
 detailed_placement -max_displacement {1500 300}
 step_time raster_buffers
 

@@ -81,7 +81,7 @@ sign-off command `signoff`, which judges everything that the project builds.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the testbench, coverage and mutants on the RTL, the bench again with the checkers inside the design, the expander bench, the engine flag proof and the mutant proofs, the flow through placement, the floorplan and scan check, `signoff run --early` on the placed design, and the scan shift with a lane clock gate's test enable tied low |
+| `make ci` | the test command: the testbench, coverage and mutants on the RTL, the bench again with the checkers inside the design, the expander bench, the engine flag proof and the mutant proofs, the strict antenna check's probes, the flow through placement, the floorplan and scan check, `signoff run --early` on the placed design, and the scan shift with a lane clock gate's test enable tied low |
 | `make inside` | every bench run of `design.json` again, built with the checkers that bind inside the design (engine flags, lane clocks, fill queue, clock request and the merger's raster reads), which the sign-off's bench may not use; see `tb/README.rst` |
 | `make expander-bench` | the raster expander alone, read by a merger model at the earliest cycles that the merger allows, with lines that write a word in every cycle behind each released line |
 | `make engine-proof` | the bounded and inductive proof of the engine's registered readiness flags against their same-cycle formula (SymbiYosys) |
@@ -91,9 +91,10 @@ sign-off command `signoff`, which judges everything that the project builds.
 | `make model` | runs the Murphi models of the link protocol and the dispatcher's pipeline (needs the Debian package rumur; outside CI) |
 | `make xprop`, `make mbist-sim`, `make scan-sim` | the netlist checks that the sign-off command does not make |
 | `make resize`, `make cts`, `make shift-hold`, `make groute`, `make droute`, `make eco`, `make final`, `make gds` | flow stages after placement, to the final database and its GDS; `eco` repairs the routed database on its extraction and routes the changes |
+| `make antenna-strict` | the kit's antenna deck on the final GDS, in a copy that counts a diode or driver only from the layer that joins it; a gate above a ratio of 220 fails (over half an hour). `make antenna-probes`, in CI, runs it on three small layouts and requires a bare input and a diode joined only on Metal3 to fail |
 | `make check-routed` | the floorplan check on the final database, with its signal wires, and once on a copy with a wire on TopMetal1, which must fail |
 | `make handoff` | the hand-off views of the final database in `build/handoff` (see `doc/integration.rst`) |
-| `make signoff` | rebuilds every stage from a clean checkout to GDS, then runs the full sign-off on `SIGNOFF_CORES` (14) cores with `--record` (its figures go to `runs/signoff.csv`; `SIGNOFF_RECORD=` leaves the file alone), its MBIST drop variant, the netlist checks on the final netlist, `check-routed` and `handoff` |
+| `make signoff` | rebuilds every stage from a clean checkout to GDS, then runs the full sign-off on `SIGNOFF_CORES` (14) cores with `--record` (its figures go to `runs/signoff.csv`; `SIGNOFF_RECORD=` leaves the file alone), its MBIST drop variant, the netlist checks on the final netlist, `check-routed`, `antenna-strict` and `handoff` |
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`.
 
