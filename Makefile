@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 CONFIG := signoff/goldenrod.toml
 
-.PHONY: all cases rtl-check bench inside expander-bench engine-proof mutant-proofs fill-sweep antenna-probes antenna-strict early ci signoff model clean
+.PHONY: all cases rtl-check bench inside expander-bench engine-proof mutant-proofs named-mutants fill-sweep antenna-probes antenna-strict early ci signoff model clean
 
 all: place
 
@@ -91,6 +91,12 @@ mutant-proofs:
 	  test "$$(cut -d ' ' -f 1 $(MUTANT_PROOF_DIR)/$${proof}_bad/status)" = FAIL || exit 1; \
 	done
 
+# Mutants picked by hand (tests/mutants/named.toml), which the sign-off's draw
+# may never reach. Each one's bench run must pass on the RTL and fail or hang
+# on a copy with the mutant.
+named-mutants:
+	python3 tests/mutants/run_named.py --build build/named_mutants --jobs 4
+
 # Lines that end in long jumps against the line bound, and their headers
 # against changes plus 16 (review R17-6): 1 to 24 jumps spread over the
 # words after a dense part, and 1 to 25 jumps of 64 pixels. Both families
@@ -128,7 +134,7 @@ early: place
 	signoff run $(CONFIG) --early build/flow/place/goldenrod_mmr.odb
 
 # What CI runs on every landing
-ci: rtl-check bench inside expander-bench engine-proof mutant-proofs antenna-probes place check-floorplan early scan-gate-sim
+ci: rtl-check bench inside expander-bench engine-proof mutant-proofs named-mutants antenna-probes place check-floorplan early scan-gate-sim
 
 # Every level from a clean checkout to GDS, then the whole sign-off, the
 # MBIST drop variant, the netlist checks on the final netlist and the strict

@@ -349,14 +349,14 @@ def insert_bits(writer, reference, line, bits, at):
     writer.add_coded(coder)
 
 
-def bad_code_band(plane, number, lines):
+def bad_code_band(plane, number, lines, bits="0" * 16, note="16 zero bits in the middle of line 1"):
     writer = t6.BandWriter()
     writer.add_line(lines[0])
-    insert_bits(writer, writer.reference, lines[1], "0" * 16, lambda coder: len(coder.codes) // 2)
+    insert_bits(writer, writer.reference, lines[1], bits, lambda coder: len(coder.codes) // 2)
     for changes in lines[2:]:
         writer.add_line(changes)
     writer.add_eofb()
-    return chip.make_band(plane, number, writer, note="16 zero bits in the middle of line 1")
+    return chip.make_band(plane, number, writer, note=note)
 
 
 def run_past_end_band(plane, number, lines):
@@ -432,6 +432,18 @@ def eol_end_band(plane, number, length_header=None):
 def five_zeros_band(plane, number):
     # Five zeros may still begin VR3 or VL3, so the EOFB is missing
     return cut_line_band(plane, number, t6.VERTICAL[-3] + "0" * 5, note="five zero bits end the data inside line 1")
+
+
+def line_start_code_band(plane, number, code, extra_length=0, note=""):
+    # The code stands where line 1's first mode is due, and ones fill the rest
+    # of the data. A lane that waits for more bits there reaches the band's end
+    # at once and reports a length or EOFB error in place of the bad code.
+    writer = t6.BandWriter()
+    writer.add_line(())
+    writer.add_bits(code)
+    writer.add_bits("1" * (-writer.length % 8 + 8))
+    length_header = len(writer.to_bytes()) + extra_length
+    return chip.make_band(plane, number, writer, length_header=length_header, note=note)
 
 
 # Output files
@@ -683,9 +695,35 @@ def errors_case():
         five_zeros_band(3, 4),
         good_band(3, 5, fill_tail_lines(tails, 2, last_start=510), note=note),
     ]
+
+    # Six to ten zeros and a one at a mode code, at line starts near the band's
+    # end and inside lines with most of the band behind them
+    zeros_lines = random.Random(420)
+    zeros_tails = random.Random(430)
+    bad_codes = [
+        line_start_code_band(0, 8, "0000001111", extra_length=1,
+                             note="extension code 0000001111 where line 1 starts, N = E + 1"),
+        line_start_code_band(1, 8, "00000001000", extra_length=1,
+                             note="00000001000 (makeup 1792 in a run) where line 1 starts, N = E + 1"),
+        line_start_code_band(2, 8, "000000001", note="eight zeros and a one where line 1 starts"),
+        bad_code_band(3, 8, texture(zeros_lines, 3, 400), bits="0" * 9 + "1",
+                      note="nine zeros and a one in the middle of line 1"),
+        bad_code_band(2, 10, texture(zeros_lines, 3, 400), bits="0" * 10 + "1",
+                      note="ten zeros and a one in the middle of line 1"),
+    ]
+    for band in bad_codes:
+        bands.append(band)
+        bands.append(good_band(band.plane, band.number + 1, fill_tail_lines(zeros_tails, 2, last_start=510), note=note))
+
     bands += [good_band(plane, 7, slot_lines(34), note="sparse lines, each one's descriptor behind the next line's first change")
               for plane in range(chip.PLANES)]
-    return Case("errors", bands)
+    case = Case("errors", bands)
+    for band in bad_codes:
+        result = case.outcome.results[(band.plane, band.number, 0)]
+        if (result.error, len(result.lines)) != ("code", 1):
+            raise RuntimeError(f"errors: band {chip.PLANE_NAMES[band.plane]}{band.number} gives {result.error} "
+                               f"after {len(result.lines)} lines")
+    return case
 
 
 def dense_jumps_case():

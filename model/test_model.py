@@ -248,6 +248,18 @@ class BandErrors(unittest.TestCase):
             result = t6.decode_band(data, length_header)
             self.assertEqual((result.error, len(result.lines)), expected, bits)
 
+    def test_zeros_and_a_one_at_a_mode_code(self):
+        # At the start of line 1 and at a0 = 3 inside it, followed by ones
+        starts = ["1", "1" + t6.HORIZONTAL + "000111" + "11"]
+        for zeros in range(6, 11):
+            for start in starts:
+                bits = start + "0" * zeros + "1"
+                bits += "1" * (-len(bits) % 8 + 8)
+                data = int(bits, 2).to_bytes(len(bits) // 8, "big")
+                for length_header in (None, len(data) + 1):
+                    result = t6.decode_band(data, length_header)
+                    self.assertEqual((result.error, len(result.lines)), ("code", 1), bits)
+
     def test_vertical_left_of_a0(self):
         bits = t6.HORIZONTAL + t6.WHITE_TERMINATING[10] + t6.BLACK_TERMINATING[2] + t6.VERTICAL[-3] + t6.EOFB
         writer = t6.BandWriter()

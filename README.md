@@ -71,6 +71,7 @@ another run. Release 1.1's and 1.0's figures are in `doc/release.rst`.
 | line timing | at most changes plus 16 cycles on every line | not met on lines with passes, or with long runs or VR3 chains over a dense reference line. The worst is an all-white line under a line of 2,048 changes, whose bound is 1,041 cycles against 16 (the `lines` case's bandstats, band C2 line 1, `line-bound`) |
 | line timing after long jumps | within the bound on every line | lane times within the bound from 1 to 24 spread jumps and 1 to 25 jumps of 64 pixels; headers within changes plus 16 after 1 to 23 jumps of 64 pixels, with 5 to 9 cycles to spare, and at the port's 264 cycles after 25; after 24 jumps 264 cycles apart against 262 (`make fill-sweep`, runs/rtl-fill-04, `fill-sweep`) |
 | code error on zeros that end the data inside a line | rule 1 of the specification's decoding errors | the `errors` run passes with its five new bands, and the release 1.1 RTL fails it (runs/rtl-code-error-01) |
+| code error on six to ten zeros and a one at a mode code | rule 1 of the specification's decoding errors | the `errors` run passes, and a copy of the RTL that takes only ten zeros and a one as a bad code fails it (`make named-mutants`) |
 
 ## Using the repository
 
@@ -81,11 +82,12 @@ sign-off command `signoff`, which judges everything that the project builds.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the testbench, coverage and mutants on the RTL, the bench again with the checkers inside the design, the expander bench, the engine flag proof and the mutant proofs, the strict antenna check's probes, the flow through placement, the floorplan and scan check, `signoff run --early` on the placed design, and the scan shift with a lane clock gate's test enable tied low |
+| `make ci` | the test command: the testbench, coverage and mutants on the RTL, the bench again with the checkers inside the design, the expander bench, the engine flag proof and the mutant proofs, the named mutants, the strict antenna check's probes, the flow through placement, the floorplan and scan check, `signoff run --early` on the placed design, and the scan shift with a lane clock gate's test enable tied low |
 | `make inside` | every bench run of `design.json` again, built with the checkers that bind inside the design (engine flags, lane clocks, fill queue, clock request and the merger's raster reads), which the sign-off's bench may not use; see `tb/README.rst` |
 | `make expander-bench` | the raster expander alone, read by a merger model at the earliest cycles that the merger allows, with lines that write a word in every cycle behind each released line |
 | `make engine-proof` | the bounded and inductive proof of the engine's registered readiness flags against their same-cycle formula (SymbiYosys) |
 | `make mutant-proofs` | proofs that two survivors of the sign-off's mutant draw change no output (the dispatcher's `header_last`, the engine's `token_ready`), each with a bad shadow that must fail (SymbiYosys) |
+| `make named-mutants` | the mutants of `tests/mutants/named.toml`, each of which must fail its bench run while `rtl/` passes it (see `tb/README.rst`) |
 | `make scan-gate-sim` | the scan shift on the placed netlist, then on a copy with SCE of lane 2's clock gate tied low, where it must fail (mutant 24) |
 | `make cases` | regenerates the test inputs in `tests/cases` from the reference model |
 | `make model` | runs the Murphi models of the link protocol and the dispatcher's pipeline (needs the Debian package rumur; outside CI) |
