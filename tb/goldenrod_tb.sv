@@ -1445,6 +1445,83 @@ module goldenrod_tb;
     spi_expect_masked(REG_STATUS, 16'h0FFF, 16'h0001, "STATUS after the plane list case");
   endtask
 
+  // Bands with no lines in idle lanes
+  // Each lane first decodes one line, and once the output has been quiet for
+  // 2 us it gets a band that is EOFB alone. The lane then has no line waiting
+  // at the merger, so the band-end marker is the last work that it does
+  // before its clock stops again.
+  task automatic test_empty_bands();
+    int opened;
+    int first_done;
+    int empty_done;
+    int received;
+    logic [15:0] bands;
+    realtime limit;
+
+    link_words.delete();
+    expect_words.delete();
+    expect_band_error = 32'h0;
+    for (int plane = 0; plane < 4; plane++)
+      push_band_burst(2'(plane), 6'd0, 1, 0, 1);
+    opened = link_words.size();
+    for (int plane = 0; plane < 4; plane++)
+      push_band_burst(2'(plane), 6'd0, 1, 1, 1);
+    first_done = link_words.size();
+    for (int plane = 0; plane < 4; plane++)
+      push_band_burst(2'(plane), 6'd1, 0, 0, 2);
+    empty_done = link_words.size();
+    for (int plane = 0; plane < 4; plane++)
+      push_band_burst(2'(plane), 6'd2, 1, 0, 2);
+    case_counts = '{link_words.size(), expect_words.size(), 8, 0};
+    case_bands = count_bands();
+    $display("%0t ns: bands with no lines in idle lanes", $time);
+
+    power_up();
+    check_case_registers_zero();
+    arm_expect();
+    receiver_start(1'b0);
+    link_enable();
+
+    // One line in every lane
+    send_link(0, opened);
+    send_link(opened, first_done);
+    limit = $realtime + decode_budget_ns(4);
+    do begin
+      #(100.0);
+      received = 0;
+      foreach (lines_received[plane])
+        received += lines_received[plane];
+    end while (received < 4 && $realtime < limit);
+    wait_quiet(2000.0);
+    spi_expect(REG_BANDS_DONE, 16'd4, "BANDS_DONE after one line in every lane");
+    for (int lane = 0; lane < 4; lane++)
+      spi_expect(REG_LANE_TAG + 7'(lane), 16'(lane << 6), "LANE_TAG after one line in every lane");
+
+    // EOFB alone, to lanes whose clocks have stopped
+    // We count the bands before the last four are sent, because their words
+    // would wake a lane that still holds its marker.
+    send_link(first_done, empty_done);
+    limit = $realtime + 20000.0;
+    do
+      spi_read(REG_BANDS_DONE, bands);
+    while (bands !== 16'd8 && $realtime < limit);
+    if (bands !== 16'd8)
+      fail($sformatf("BANDS_DONE reads %0d 20 us after four bands with no lines were sent to idle lanes, expected 8",
+                     bands));
+    for (int lane = 0; lane < 4; lane++)
+      spi_expect(REG_LANE_TAG + 7'(lane), 16'(lane << 6 | 1), "LANE_TAG after a band with no lines");
+    spi_expect(REG_LINES_OUT, 16'd4, "LINES_OUT after the bands with no lines");
+
+    // One more line in every lane
+    send_link(empty_done, link_words.size());
+    wait_lines(decode_budget_ns(4), "bands after the bands with no lines");
+    wait_quiet(2000.0);
+    spi_expect(REG_LINK_ERROR, 16'h0000, "LINK_ERROR after the bands with no lines");
+    spi_expect(REG_LINES_OUT, 16'd8, "LINES_OUT after the bands with no lines");
+    spi_expect(REG_BANDS_DONE, 16'd12, "BANDS_DONE after the bands with no lines");
+    spi_expect_masked(REG_STATUS, 16'h0FFF, 16'h0001, "STATUS after the bands with no lines");
+  endtask
+
   function automatic string sweep_text(input logic [15:0] results[$]);
     string text = "";
     foreach (results[i])
@@ -2406,6 +2483,8 @@ module goldenrod_tb;
         end
         $display("%0t ns: V0 from the last window entry after a run, in lane 3", $time);
         test_decode("window", 1'b0);
+        if (case_name == "lines")
+          test_empty_bands();
       end
       "link_rules": begin
         test_link_rules();

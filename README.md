@@ -72,6 +72,7 @@ another run. Release 1.1's and 1.0's figures are in `doc/release.rst`.
 | line timing after long jumps | within the bound on every line | lane times within the bound from 1 to 24 spread jumps and 1 to 25 jumps of 64 pixels; headers within changes plus 16 after 1 to 23 jumps of 64 pixels, with 5 to 9 cycles to spare, and at the port's 264 cycles after 25; after 24 jumps 264 cycles apart against 262 (`make fill-sweep`, runs/rtl-fill-04, `fill-sweep`) |
 | code error on zeros that end the data inside a line | rule 1 of the specification's decoding errors | the `errors` run passes with its five new bands, and the release 1.1 RTL fails it (runs/rtl-code-error-01) |
 | code error on six to ten zeros and a one at a mode code | rule 1 of the specification's decoding errors | the `errors` run passes, and a copy of the RTL that takes only ten zeros and a one as a bad code fails it (`make named-mutants`) |
+| empty band in an idle lane | counted in BANDS_DONE once the lane has decoded its EOFB | the `lines` run's step of empty bands into idle lanes passes, and a copy of the RTL whose lane clock stops in the cycle that the lane goes idle fails it (`make named-mutants`) |
 
 ## Using the repository
 
