@@ -76,7 +76,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "raster read data buffers: $macro_buffers"
-source [file join [file dirname [info script]] macro_diodes.tcl]
 detailed_placement -max_displacement {1500 300}
 step_time raster_buffers
 
@@ -132,6 +131,17 @@ global_route -start_incremental
 detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/groute_congestion_repaired.rpt
 unset_dont_touch $kept_cells
+
+# SRAM diodes
+# They go in after the repair, so that repair_design sees the nets without
+# them. A diode can take a raster data net past the long-wire limit, and the
+# buffer then placed on the straight line through the SRAM is legalized on
+# the SRAM's far side, with the whole detour behind it (about 1 pF).
+global_route -start_incremental
+source [file join [file dirname [info script]] macro_diodes.tcl]
+detailed_placement -max_displacement {1500 300}
+global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/groute_congestion_diodes.rpt
+step_time diodes
 
 write_guides $build_dir/groute.guide
 
