@@ -126,7 +126,8 @@ antenna-probes:
 	grep -q '^ANTENNA-STRICT PASS' $(ANTENNA_WORK)/diode.txt
 
 antenna-strict: build/flow/final/goldenrod_mmr.gds
-	$(ANTENNA_CHECK) --gds $< --top goldenrod_mmr --work $(ANTENNA_WORK)/final | tee $(ANTENNA_WORK)/final.txt; \
+	$(ANTENNA_CHECK) --gds $< --top goldenrod_mmr --odb build/flow/final/goldenrod_mmr.odb --work $(ANTENNA_WORK)/final \
+	  | tee $(ANTENNA_WORK)/final.txt; \
 	  exit $${PIPESTATUS[0]}
 
 # Constraints and taps of the placed design

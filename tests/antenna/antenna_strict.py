@@ -80,7 +80,25 @@ def read_items(report):
 
 def centre(polygon):
     points = [tuple(float(part) for part in pair.split(",")) for pair in polygon.strip("()").split(";")]
-    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    return (round(sum(x for x, _ in points) / len(points), 2), round(sum(y for _, y in points) / len(points), 2))
+
+
+def locate(odb, points, work):
+    listing = os.path.join(work, "antenna_strict_points.txt")
+    with open(listing, "w") as handle:
+        for x, y in points:
+            handle.write(f"{x:.2f} {y:.2f}\n")
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "locate.py")
+    run = subprocess.run(["openroad", "-python", "-exit", script, odb, listing],
+                         stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=1800)
+    places = {}
+    for line in run.stdout.splitlines():
+        named = re.match(r"at (\S+) (\S+): (.*)$", line)
+        if named:
+            places[(round(float(named.group(1)), 2), round(float(named.group(2)), 2))] = named.group(3)
+    if run.returncode != 0 or len(places) != len(set((round(x, 2), round(y, 2)) for x, y in points)):
+        fail(f"the instance lookup in {odb} failed: {run.stdout[-500:]}")
+    return places
 
 
 def main():
@@ -92,6 +110,7 @@ def main():
     parser.add_argument("--limit", type=float, default=200.0)
     parser.add_argument("--stand", type=float, default=220.0)
     parser.add_argument("--timeout", type=int, default=7200)
+    parser.add_argument("--odb", help="database that names the instance under each gate")
     args = parser.parse_args()
 
     work = os.path.abspath(args.work)
@@ -143,10 +162,15 @@ def main():
                    if ratio > args.stand), reverse=True)
     standing = sorted(((ratio, layer, cell, polygon) for (cell, polygon), (layer, ratio) in gates.items()
                        if ratio <= args.stand), reverse=True)
+    places = {}
+    if args.odb and any(row[2] == args.top for row in over + standing):
+        places = locate(args.odb, [centre(row[3]) for row in over + standing if row[2] == args.top], work)
     for label, rows in (("over", over), ("stands", standing)):
         for ratio, layer, cell, polygon in rows:
             x, y = centre(polygon)
             print(f"{label}: gate at {x:.2f} {y:.2f} in {cell}: {ratio:.0f} on {layer}, against {args.limit:.0f}")
+            if (x, y) in places:
+                print(f"  {places[(x, y)]}")
     for category, cell, polygon in others:
         print(f"over: {category} in {cell} at {polygon}")
     print(f"antenna-strict: {len(over)} gates over {args.stand:.0f}, {len(standing)} from "
