@@ -85,3 +85,6 @@ link-rule-03,three and four lanes on lines of 2048 changes over every alignment 
 ci-15,make ci from a clean clone of e17930d (.ci/run exit 0 in 44 min on four cores beside the closing sign-off),not run,not run,not run,not run,not run,not run
 signoff-11,closing steps of make signoff in a clean clone of 2dc801e on the build of droute-10 (SIGNOFF PASS: 29 pass; DRC 0 in 8067 s; LVS 29/29; MBIST variant and netlist checks and hand-off pass),0.001,not run,0.006,0,0,3623234
 release-02,signoff run --release on the build of signoff-11 from the clean clone of 2dc801e (SIGNOFF PASS: 30 pass incl. record 17/17; DRC 3224 s; LVS 4660 s),0.001,not run,0.006,0,0,3623234
+ci-16,make ci from a clean clone of a9bfbed (.ci/run exit 0 in 32 min on four cores; named mutants 1 caught; antenna probes as expected),not run,not run,not run,not run,not run,not run
+named-mutants-01,RTL bench with the errors case's bad-code bands and the lines run's empty bands (bench 17/17; make named-mutants catches both faults; fails with the old errors case),not run,not run,not run,not run,not run,not run
+ci-17,make ci from a clean clone of 4898a4b (.ci/run exit 0 in 41 min on three cores beside the global-route stage; named mutants 2 caught; antenna probes as expected),not run,not run,not run,not run,not run,not run
