@@ -64,6 +64,8 @@ if {[eco_clean $before]} {
 est::set_parasitics_src detailed_routing
 set kept_cells [get_cells {u_core.u_divider.u_buf u_core.g_scan_out*}]
 
+eco_macro_clock_buffers 0.2
+
 eco_trim_hold_cells 0.1 0.05
 eco_buffer_weak_drivers 100 0.5 150
 eco_size_drivers

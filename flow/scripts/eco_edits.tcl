@@ -594,3 +594,65 @@ proc eco_clock_sink_buffers {distance_um} {
   puts "eco: clock sink buffers $count"
   return $count
 }
+
+# SRAM clock pins with a slow edge
+# A leaf net that crosses the inner stack to a raster SRAM's clock pins and
+# their diodes in the channel can route long, and the SRAM's hold time grows
+# with the edge (lane 1's B port: 0.96 ns of slew at the slow corner and
+# 0.85 ns of hold time on runs/droute-11's route). A buf_16 just outside the
+# halo, facing the pins, drives one SRAM's clock pins on a net and the diodes
+# beside them.
+proc eco_macro_clock_buffers {slew_limit_ns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set offset [expr {round(11.0 * $dbu)}]
+  set near [expr {60 * $dbu}]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max_rise]
+      if {![string is double -strict $slew]} {
+        error "eco: no slew at [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      if {$slew <= $slew_limit_ns} continue
+      dict lappend groups "[$inst getName] [$net getName]" $iterm
+    }
+  }
+
+  set count 0
+  dict for {key iterms} $groups {
+    set net [[lindex $iterms 0] getNet]
+    set macro_box [[[lindex $iterms 0] getInst] getBBox]
+    lassign [eco_pin_xy [lindex $iterms 0]] x y
+    set loads $iterms
+    foreach load [eco_loads $net] {
+      if {[[[$load getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
+      lassign [eco_pin_xy $load] dx dy
+      foreach iterm $iterms {
+        lassign [eco_pin_xy $iterm] px py
+        if {abs($dx - $px) + abs($dy - $py) <= $near} {
+          lappend loads $load
+          break
+        }
+      }
+    }
+
+    # Outside the edge that the pins lie on
+    set edges [list \
+      [expr {$x - [$macro_box xMin]}] [list [expr {[$macro_box xMin] - $offset}] $y] \
+      [expr {[$macro_box xMax] - $x}] [list [expr {[$macro_box xMax] + $offset}] $y] \
+      [expr {$y - [$macro_box yMin]}] [list $x [expr {[$macro_box yMin] - $offset}]] \
+      [expr {[$macro_box yMax] - $y}] [list $x [expr {[$macro_box yMax] + $offset}]]]
+    lassign [lindex [lsort -integer -stride 2 -index 0 $edges] 1] bx by
+    set buffer [eco_new_buffer sg13g2_buf_16 $net $loads $bx $by]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    puts "eco: SRAM clock, [$buffer getName] on [$net getName] drives [llength $iterms] pins of [lindex $key 0] and [expr {[llength $loads] - [llength $iterms]}] diodes"
+    incr count
+  }
+  puts "eco: SRAM clock buffers $count"
+  return $count
+}
