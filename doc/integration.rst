@@ -10,10 +10,10 @@ integration, package, board and test teams need. The pins and registers
 themselves are defined in the interface document, and the design in the
 specification.
 
-The figures below come from release 1.2's closing run (runs/signoff-11, from a
-clean clone of commit 2dc801e): the final database of the frozen RTL
-(d0588a6), its sign-off, the MBIST drop variant, the netlist simulations on
-its final netlist and the hand-off built from it. Older runs are named where a
+The figures below come from the closing run of commit 7bb980b
+(runs/signoff-12): the final database of the frozen RTL (d0588a6) with
+diodes at the SRAM pins, its sign-off, the MBIST drop variant, the netlist
+simulations on its final netlist and the hand-off built from it. Older runs are named where a
 figure comes from one.
 
 Pads
@@ -171,7 +171,7 @@ hold, so the board needs no close matching of the output traces.
 ``out_clk`` comes from a register on the falling edge of ``core_clk``.
 
 ``rx_stall`` meets its budget at every corner in the function modes, so
-the sender sees it at least 3.0 ns before its edge (runs/signoff-11). In
+the sender sees it at least 3.0 ns before its edge (runs/signoff-12). In
 the tap mode the tester samples ``rx_stall`` and ``spi_miso`` on TCK, like
 the other EXTEST outputs.
 
@@ -185,10 +185,10 @@ command's power and IR checks.
 ======================================  ==========  ==========  ==========  ====================
 workload                                power       drop VDD    drop VSS    run
 ======================================  ==========  ==========  ==========  ====================
-dense halftone on all lanes, output     179.5 mW    0.68%       0.54%       runs/signoff-11
-streaming (the peak)                                (8.19 mV)   (6.46 mV)
-MBIST, all 13 SRAMs every cycle         124.0 mW    0.63%       0.48%       runs/signoff-11
-                                                    (7.56 mV)   (5.78 mV)
+dense halftone on all lanes, output     179.7 mW    0.68%       0.54%       runs/signoff-12
+streaming (the peak)                                (8.16 mV)   (6.43 mV)
+MBIST, all 13 SRAMs every cycle         124.2 mW    0.63%       0.48%       runs/signoff-12
+                                                    (7.53 mV)   (5.80 mV)
 ======================================  ==========  ==========  ==========  ====================
 
 The chip is flat, so the whole 1.6% is its own. A package or board that
@@ -216,7 +216,7 @@ hand-off). Every chain starts on an rx_clk flop and passes into core_clk
 through a lockup latch. A chain that holds output registers ends in them
 and reaches them through a second lockup latch, because they take
 core_clk_div2 in the function modes. ``make scan-sim`` on the final netlist
-of release 1.2's closing run measured (runs/signoff-11):
+of the closing run measured (runs/signoff-12):
 
 =====  ============  ==========  =============  ===========  ============
 chain  scan in       flops       lockup latch   falling      shift delay
@@ -238,7 +238,7 @@ in one cycle less than its length. The simulation shifts 1,680 cycles of
 expected delay. No capture patterns (ATPG) have been made.
 
 Hold in shift is met at every corner in the sign-off timing of the shift
-mode (runs/signoff-11), with the scan inputs changed at any time
+mode (runs/signoff-12), with the scan inputs changed at any time
 after the rising edge within their budget.
 
 MBIST
@@ -390,12 +390,12 @@ own, with the pins as they are on the chip.
 Open items
 ----------
 
-Release 1.2's closing run (runs/signoff-11) passes every check of the
-sign-off command, DRC and LVS included, and the xprop, scan and MBIST
-netlist simulations pass on its final netlist. The hand-off views of this
-document are release 1.2's.
-The release sign-off (``signoff run --release``) passes on the same build
-(runs/release-02). These items are open.
+The closing run of commit 7bb980b (runs/signoff-12) passes every check of
+the sign-off command, DRC and LVS included, and the xprop, scan and MBIST
+netlist simulations and the strict antenna check pass on its final layout.
+The hand-off views of this document are that layout's. The release
+sign-off (``signoff run --release``) was not run on it, and passed on
+release 1.2's build (runs/release-02). These items are open.
 
 ===========================  ====================================================================
 item                         figure
@@ -408,7 +408,7 @@ line timing against the      lines with passes, long runs or VR3 chains over a d
 requirement                  line take more than changes plus 16 cycles, by up to 1,025
                              (``signoff/pending``)
 three lanes                  37,722 lines/s at worst against 43,000 (``signoff/pending``)
-setup and hold margins       met with +0.001 ns at the slow corner and +0.006 ns at the fast
+setup and hold margins       met with +0.030 ns at the slow corner and +0.010 ns at the fast
                              corner
 Liberty models               no arc from ``out_clk`` to the output port. The ports reports
                              give those paths

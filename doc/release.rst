@@ -1,3 +1,53 @@
+Goldenrod-MMR after release 1.2
+===============================
+
+The GDS of release 1.2 broke the antenna rule on two BIST address nets into
+raster SRAMs (A_BIST_ADDR[7] of lanes 3 and 1, 274 on Metal4 and 228 on
+Metal2 against 200), which ``check_antennas`` passes because the SRAM
+abstracts carry no metal from inside the macro. The design at commit
+7bb980b has the same frozen RTL (d0588a6) and a new layout, and its
+closing run gave SIGNOFF PASS (runs/signoff-12).
+
+=====================================  ==========================================================
+change                                 reason
+=====================================  ==========================================================
+a diode beside every SRAM input and    protects the SRAM nets whatever route they take; 3,816
+at every gate that an SRAM output      and 672 diodes, placed after the repair at global route
+drives (``macro_diodes.tcl``,          (runs/droute-11)
+commits e4c4965 and 6f163dd)
+a clock buffer beside each SRAM        four leaf nets to the raster SRAMs routed long once
+clock port over 0.2 ns of slew (ECO    their diodes joined them (lane 1's B port: 0.96 ns of
+stage, commit 7bb980b)                 slew, hold -0.323 ns at the fast corner)
+``make antenna-strict`` in the         the kit's antenna deck counting a diode or driver only
+closing run, ``make antenna-probes``   from the layer that joins it: 0 gates over the limit on
+in CI                                  the new GDS (runs/signoff-12)
+the ``errors`` case's bad codes of     a mode decoder that took only ten zeros and a one as a
+six to ten zeros and a one, and the    bad code, and a lane clock that stopped in the cycle
+``lines`` run's empty bands into idle  that its lane went idle, passed every test before
+lanes; ``make named-mutants`` in CI    (runs/named-mutants-01)
+=====================================  ==========================================================
+
+=====================================  ================================  ================================
+figure                                 release 1.2 (runs/signoff-11)     7bb980b (runs/signoff-12)
+=====================================  ================================  ================================
+setup, slow corner                     +0.001 ns                         +0.030 ns
+hold, fast corner                      +0.006 ns                         +0.010 ns
+clock pin slew, typical corner         93.8 ps                           84.2 ps
+output ports                           +0.198 ns at rx_stall             +0.261 ns at rx_stall
+DRC, LVS                               0 violations; 29 of 29            0 violations; 29 of 29
+strict antenna check                   not run (two nets over, found     0 gates over 200
+                                       outside the project)
+power, drop on VDD and VSS             179.5 mW, 0.68% and 0.54%         179.7 mW, 0.68% and 0.54%
+standard-cell and SRAM area            3,623,234 um²                     3,648,053 um²
+``signoff run --release``              SIGNOFF PASS (runs/release-02)    not run
+=====================================  ================================  ================================
+
+The closing run's steps ran side by side in the working checkout at commit
+7bb980b, on the build that ``make final`` wrote there for runs/droute-11
+from an empty build folder, where ``make -q final`` exits 0. The hand-off
+views are this layout's. The open items of release 1.2 below stand, with
+the setup and hold margins above.
+
 Goldenrod-MMR release 1.2
 =========================
 

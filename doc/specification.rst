@@ -681,9 +681,9 @@ merger's reads come near them (runs/rtl-fill-04).
 Implemented figures
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.2's closing run (runs/signoff-11, from a clean clone of commit
-2dc801e) signed off the frozen RTL's final layout, which runs/droute-10 built
-with the flow of commit ea7b287.
+The closing run of commit 7bb980b (runs/signoff-12) signed off the frozen
+RTL's final layout with diodes at the SRAM pins, which runs/droute-11 built
+from an empty build folder.
 
 =====================================  ================================================
 figure                                 closing run
@@ -691,21 +691,25 @@ figure                                 closing run
 size check                             91,980 logic cells (limit 93,000; planned 31,000)
 die, core                              3,242.6 um square (10,514,455 um²), core
                                        2,532.6 um, northeast keep-out 506.5 um square
-standard-cell area, utilization        3,623,234 um² after the ECO stage (1,886,698
+standard-cell area, utilization        3,648,053 um² after the ECO stage (1,911,518
                                        um² of cells, 1,736,536 um² of SRAMs), 57%
+antenna diodes                         3,816 at SRAM inputs and 672 at the gates behind
+                                       SRAM outputs, 149 more from the antenna repair
 clock tree                             2,727 buf_16 tree buffers, a buf_16 head on the
                                        ungated branch, 23 buf_2 balance buffers, 5
-                                       lane clock gates (lane 3's cloned), from the
-                                       final netlist
-clock arrival at the registers         core_clk 3.58 ns on average at the slow corner
-                                       (typical 2.30 ns, fast 1.59 ns); rx_clk 1.64 ns,
-                                       tck 2.36 ns
-clock pin slew, typical corner         at most 93.8 ps (limit 150 ps)
-setup and hold                         worst +0.001 ns (slow corner) and +0.006 ns (fast
+                                       lane clock gates (lane 3's cloned), and from the
+                                       ECO stage 4 buf_16 at raster SRAM clock ports
+                                       and 52 buf_4 at far registers, from the final
+                                       database
+clock arrival at the registers         core_clk 3.61 ns on average at the slow corner
+                                       (typical 2.33 ns, fast 1.61 ns); rx_clk 1.61 ns,
+                                       tck 2.38 ns
+clock pin slew, typical corner         at most 84.2 ps (limit 150 ps)
+setup and hold                         worst +0.030 ns (slow corner) and +0.010 ns (fast
                                        corner), every mode
 scan chains                            8 chains of 1,483 to 1,488 flip-flops, 11
                                        lockup latches
-power, grid drop, dense halftone       179.5 mW, 0.68% on VDD and 0.54% on VSS (limit
+power, grid drop, dense halftone       179.7 mW, 0.68% on VDD and 0.54% on VSS (limit
                                        1.6%)
 =====================================  ================================================
 
