@@ -90,3 +90,4 @@ named-mutants-01,RTL bench with the errors case's bad-code bands and the lines r
 ci-17,make ci from a clean clone of 4898a4b (.ci/run exit 0 in 41 min on three cores beside the global-route stage; named mutants 2 caught; antenna probes as expected),not run,not run,not run,not run,not run,not run
 droute-11,layout of the frozen RTL with SRAM diodes (first start: diodes ahead of the repair; -4.812 ns at lane 3's A_DIN[10]; stopped. Second: diodes after the repair; ECO with four SRAM clock buffers accepted; not a closing run),0.030,not run,0.010,0,0,3648053
 signoff-12,closing make signoff steps on droute-11's build at 7bb980b (SIGNOFF PASS: 29 pass; DRC 0 in 6387 s; LVS 29/29; antenna-strict 0 gates over 220; MBIST variant and netlist checks and hand-off pass),0.030,not run,0.010,0,0,3648053
+ci-18,make ci from a clean clone of 5b62b50 (.ci/run exit 0 in 29 min on eight cores; named mutants 2 caught; antenna probes as expected),not run,not run,not run,not run,not run,not run
