@@ -222,7 +222,9 @@ with fewer than 128 data words.
 
 ``out_stall`` is asynchronous. It is synchronized to core_clk, and at most 4
 more words leave after its rising edge reaches the pin. Sending resumes within
-6 ``out_clk`` cycles after it falls. A stall may fall inside a line.
+6 ``out_clk`` cycles after it falls. A stall may fall inside a line. The merger
+may begin a line while the port is stalled. From then on the line counts as
+being sent, and it leaves whole once the stall falls.
 
 SPI register port
 -----------------
@@ -387,7 +389,9 @@ lane reset during a burst to that lane     the rest of the burst and of the band
 lane reset while the merger sends a line   that line is completed, later lines of the lane are dropped
   of that lane
 link reset during a burst                  everything is cleared; rule 4 applies to the sender
-MBIST start during traffic                 the current output line is completed, then as under MBIST
+MBIST start during traffic                 a line that the merger begins up to the 5th rising core_clk
+                                           edge after the rising ``tck`` edge that leaves Update-DR is
+                                           completed, and no line begins later; then as under MBIST
 MBIST start while MBIST runs               ignored
 RESET written during an MBIST run          dropped, from the accepted start until ``done``
 first burst while a lane is in reset       the reset lane is not free; the burst waits if no other is free
